@@ -1,0 +1,161 @@
+=============
+Design Review
+=============
+
+The plan was reviewed before design work by working concrete cases through it,
+and then corrected. R1 to R10 are the findings of that review. R11 to R14 come
+from a second reading of the corrected plan. Each of them held for the plan and
+is fixed in the design as the *IF Cable Multiplexer Specification* describes.
+Runs named below are runs of the top-level testbench unless they are placement
+or routing runs or one of the two check scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The last ADC pair of a block and every return valid both fall in
+       ``fc`` = 7, so the return latency must be a multiple of 8. At 21 cycles
+       the result lands in ``fc`` = 4, and carriers 0 to 2 leave the shared
+       datapath one to three cycles early with nothing to hold them.
+     - high
+     - An output register loaded in ``fc`` = 6 aligns all four carriers. The
+       return latency is 24 cycles and moves only in steps of 8.
+     - workload run (measures both latencies on every carrier and prints
+       ``rx_latency_cycles`` and ``tx_latency_cycles``), bins and resets runs
+       (latency constant), registers run (``RX_LATENCY`` and ``TX_LATENCY``
+       equal the measured values)
+   * - R2
+     - The host raises ``reg_req`` while ``crst_n`` is low. The ``rclk`` side
+       holds its request high, and a ``cclk`` side that waits for a low request
+       after its reset never serves it, so ``reg_ack`` never comes.
+     - high
+     - After ``crst_n`` the ``cclk`` side starts idle and serves a high request
+       as a new one. Only the ``rclk`` side waits for a low acknowledge after
+       its own reset. The minimum ``crst_n`` covers three ``rclk`` cycles.
+     - resets run (access raised during ``crst_n``, access in flight when it
+       asserts, minimum length, each cycle of the transfer, exactly one
+       ``reg_ack`` each time)
+   * - R3
+     - ``rrst_n`` asserts 10 ns after a write was accepted. The ``cclk``
+       synchronizer already holds the request, but the reset has cleared the
+       address and data, so 0 is written to word 0. ``crst_n`` does the same
+       to read data.
+     - high
+     - The address, write and read-data holding registers have no reset and
+       load only while the handshake is idle. Only the request, acknowledge and
+       port output flops are reset, so a cut access is performed whole or not
+       at all.
+     - resets run (each reset alone in each cycle of a write and of a read,
+       written word and read data checked against the model)
+   * - R4
+     - With the detectors after the gain, a carrier moved to a bin 9 dB weaker
+       raises the alarm, the A1 hold freezes ``g``, the pilot power stays low
+       and the alarm never clears.
+     - high
+     - The detectors and the alarm act on ``e`` ahead of the gain, the gain
+       loop scales the measured power by ``g^2``, and the hold never stops the
+       detectors or the alarm.
+     - loops run (pilots muted and restored, 9 dB level step, loops resume
+       and converge after the alarm clears), A1 bench (not built yet)
+   * - R5
+     - One freeze net per carrier covers all three loops, so the A1 hold stops
+       the LO-leakage loop too. The requirement does not ask for that, and an
+       A1 patch written from the requirement is then not equivalent to the
+       metal change.
+     - medium
+     - Two freeze nets per carrier, ``freeze_lo_net`` and ``freeze_gs_net``.
+       A1 gates only ``freeze_gs_net``.
+     - loops run (each freeze alone), A1 equivalence check and A1 bench with
+       ``d`` tracking while the alarm is raised (not run yet)
+   * - R6
+     - A block reaches the bin transform four cycles after its first samples,
+       so a bin change at a frame boundary uses the old twiddles for one half
+       of the branches and the new ones for the other.
+     - low
+     - The bin is sampled once when the block starts in the transform, and
+       the bin, delay and enable travel down the pipeline with the block.
+     - bins run (changes in every cycle of the frame in both directions, no
+       output mixes two bins)
+   * - R7
+     - At ``D`` = 100 a return carrier disabled in frame ``F`` asserts valid
+       for 100 more frames from its SRAM, and a transmit carrier moved to
+       another bin sends its 100 stored samples on the new bin.
+     - medium
+     - Transmit words carry the 3-bit bin. A return bin or enable change holds
+       the valid low until ``D`` new words are written.
+     - delay run (bin and enable changes at ``D`` = 0, 1, 100 and 512 in both
+       directions)
+   * - R8
+     - Both banks and both transforms, 22,000 cells at about 11.5 um2, need
+       about 252,000 um2 in an open slot of about 293,000 um2, which is 86%
+       before taps and spares and 98% at TAPS = 5.
+     - high
+     - Only the two banks stay in the slot (56%). The transforms move to the
+       west end of the northern row channel with a wire stage. TAPS = 5 is
+       checked against the western column channel before it is chosen.
+     - placement run (local density of the slot and the channels recorded in
+       the run records)
+   * - R9
+     - About 108 windows need at least 1,296 spare gates and 216 spare flops,
+       against 1,400 spares planned. A 50 um grid puts one column inside a
+       70 um channel, where a window then holds 6 gates, not 12.
+     - medium
+     - Clusters of six gates and one flop every 45 um along each channel's
+       centre line and the east strip, a 50 um grid in the open slot, about
+       1,800 spares in all.
+     - ``scripts/check_spares.tcl`` on the placed and the final layout, seen
+       to fail once on a bad input
+   * - R10
+     - Three macro rows and two 85 um channels take 1,419.6 um of a core
+       1,420 um tall, so the ``clk1`` and ``addr1`` ties of the outer rows on
+       the core boundary cannot be routed.
+     - medium
+     - Strips of 5.19 um clear at the north and south edges, 80 um row
+       channels with the halos, and no row narrower than 14 um beside a macro.
+     - ``scripts/check_floorplan.tcl`` (keep-outs, macro orientation, pin
+       access), routing run with no open on any SRAM pin
+   * - R11
+     - With the A1 hold, applying the loop update in the dump's own turn,
+       gated by the alarm from before the dump, lets the false update of the
+       dump at which the pilots are muted through and blocks the good update
+       of the dump at which they return.
+     - high
+     - The alarm is updated at the dump first. The loop update is applied one
+       carrier turn later, gated by ``freeze_gs_net`` as sampled in that turn.
+     - loops run, A1 bench (not built yet)
+   * - R12
+     - ``crst_n`` clears the ``cclk`` acknowledge while ``reg_ack`` is high.
+       The synchronized acknowledge falls early, the host still holds
+       ``reg_req`` in that cycle, and the bridge takes the same access twice.
+       Its second ``reg_ack`` then answers the host's next access, which is
+       lost.
+     - high
+     - The bridge never accepts a request in a cycle in which ``reg_ack`` is
+       high.
+     - resets run
+   * - R13
+     - The SRAM drives its read data after the falling edge of its clock,
+       which leaves half a cycle at the slow corner for a single-cycle read,
+       and its Liberty view is typical only.
+     - high
+     - The SRAM clock is gated to two edges a frame and the read is captured
+       two cycles after its request edge, under a multicycle constraint whose
+       premise the wrapper proves with an assertion. Figures through the
+       macro stay estimates.
+     - delay run, with the wrapper's assertion active in every run
+   * - R14
+     - The A1 clip flag needs bit 31 of the ``cclk`` read-data holding register
+       and of the ``reg_rdata`` output register. Synthesis removes both in A0,
+       where they are always 0, and A1 would then need three flops where one
+       spare flop is allowed.
+     - high
+     - Both registers are kept, and ``rdata_next[31]``, ``sticky_rd_sel``,
+       ``sticky_we`` and ``wdata[31]`` are named nets that synthesis keeps.
+     - netlist check for the kept registers and nets after every synthesis,
+       saturation run (``STICKY`` bit 31 reads 0 while both DAC lanes clip)

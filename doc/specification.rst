@@ -1,0 +1,912 @@
+==================================
+IF Cable Multiplexer Specification
+==================================
+
+The IF cable multiplexer (``ifmux``) joins four modem carriers to one IF cable
+port. In the return direction it splits the ADC's real IF stream into 16
+frequency bins with a polyphase analysis bank and delivers four selected bins as
+complex carriers, each levelled and equalized by its own loops. In the transmit
+direction it takes four complex carriers, applies gain, tilt pre-emphasis and
+pilots, places them on their bins and combines them into the DAC's real IF
+stream through a polyphase synthesis bank. Every carrier has a delay line of 0
+to 512 samples in each direction, held in one 512 x 32 SRAM macro, so the
+modem's bonding logic sees carriers aligned across different outdoor units and
+cable runs. The IF chip holds two instances, one per cable port.
+
+The block is built on sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, and is implemented as one level. Its timing is therefore closed flat
+within the block, and no timing across a hierarchy applies. The ports, the
+register map and the outcome of every conflicting request are given in the *IF
+Cable Multiplexer Interface*, which is written from this specification.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - function
+     - estimate (cells, TAPS = 4)
+   * - ``rx_analysis``
+     - 16-branch polyphase analysis bank, two branches a cycle
+     - 7,000
+   * - ``rx_bin_dft``
+     - bin transform for the four programmed bins, accumulated over the frame
+     - 3,500
+   * - ``rx_carrier``
+     - one datapath shared by the four return carriers in turn: LO-leakage
+       loop, tilt equalizer, gain, pilot detectors, gain and slope loops, alarm
+     - 5,500
+   * - ``tx_carrier``
+     - one datapath shared by the four transmit carriers in turn: gain, tilt
+       pre-emphasis, pilot insertion
+     - 3,000
+   * - ``tx_bin_idft``
+     - inverse transform, two real values a cycle
+     - 4,000
+   * - ``tx_synthesis``
+     - 16-branch polyphase synthesis bank, two DAC samples a cycle
+     - 7,500
+   * - ``delay_line``
+     - eight instances, each with one SRAM behind ``sram_512x32``
+     - 1,000 a direction
+   * - ``reg_bridge``, ``reg_file``
+     - register port crossing and register file
+     -
+   * - ``frame_timer``, ``reset_sync``, ``synchronizer``, ``clock_gate``
+     - frame counter, reset synchronizers and wrappers
+     -
+
+The units total about 37,000 cells at TAPS = 4, and the spares add about 1,800.
+Each tap adds about 1,600 cells to each bank.
+
+Notation
+========
+
+All arithmetic is exact integer arithmetic before the rounding or saturation
+that is stated. Signed values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - expression
+     - meaning
+   * - ``a <<< s``
+     - shift left, ``a * 2^s``
+   * - ``a >>> s``
+     - arithmetic shift right, which rounds toward minus infinity
+   * - ``a >> s``
+     - logical shift right of an unsigned value
+   * - ``rnd(x, s)``
+     - ``(x + 2^(s-1)) >>> s``, rounding half up
+   * - ``satN(x)``
+     - ``x`` clamped to [-2^(N-1), 2^(N-1) - 1]
+   * - ``clamp(x, lo, hi)``
+     - ``min(max(x, lo), hi)``, so ``hi`` wins when ``lo > hi``
+
+Clocks, modes and frames
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - clock
+     - period
+     - use
+   * - ``cclk``
+     - 12.121 ns (82.5 MHz)
+     - converters, both datapaths, carrier state, register file
+   * - ``rclk``
+     - 40 ns (25 MHz)
+     - register port side of the bridge, asynchronous to ``cclk``
+
+Two modes are timed. In ``func`` both clocks run at the periods above and
+``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both clocks run at
+40 ns and ``scan_en`` and ``scan_mode`` are held at 1. Setup uncertainty is
+0.36 ns and hold uncertainty 0.05 ns in both modes, with 5% on-chip variation.
+Setup is closed at ss_100C_1v60 and hold at the fast corner.
+
+One frame is eight ``cclk`` cycles and carries one block of 16 ADC samples and
+one complex sample of each carrier (10.3125 MS/s). ``frame_timer`` holds the
+frame cycle ``fc`` (0 to 7) and the frame index ``F`` (16 bits, wrapping). Both
+describe the cycle seen at the pins. The first cycle after ``crst_n`` is
+released through its synchronizer has ``fc`` = 0 and ``F`` = 0, and ``F``
+increments when ``fc`` wraps from 7 to 0.
+
+Return block ``m`` is the 16 ADC samples on the pins in frame ``F = m``, so
+sample ``x[16m + s]`` (s = 0 to 15) of block 0 is the first one after reset.
+Transmit block ``q`` is the carrier samples taken at ``car_frame`` (``fc`` = 7)
+of frame ``F = q``. The pin schedule of each port is given in the interface
+document, section *Frame and sample timing*.
+
+Prototype filter
+================
+
+Both banks use one prototype low-pass filter of ``L = 16 * TAPS``
+coefficients, a Hamming-windowed sinc with its cut-off at half a bin spacing,
+scaled so that the coefficients sum to 65536 before rounding::
+
+   t(i)  = (i - (L - 1) / 2) / 16
+   w(i)  = 0.54 - 0.46 * cos(2 * pi * i / (L - 1))
+   hr(i) = w(i) * sinc(t(i))            sinc(0) = 1, sinc(t) = sin(pi t) / (pi t)
+   h[i]  = floor(65536 * hr(i) / sum(hr) + 0.5)        i = 0 .. L - 1
+
+The values are computed in double precision. Every ``h[i]`` is nonzero and fits
+16-bit signed. The tables for TAPS = 3, 4 and 5, together with the Q14 twiddle
+tables below, are generated data. ``scripts/prototype_filter.py`` writes them
+into ``rtl/ifmux_coeffs_pkg.sv``, which is committed and never edited by hand.
+Each polyphase branch (every 16th coefficient) sums to about 4096, so the
+analysis bank has a gain of about 2 from ``x`` to ``u`` and the synthesis bank
+a gain of about 1/4 from ``v`` to ``y``.
+
+The twiddles are Q14::
+
+   C[n] = floor(16384 * cos(2 * pi * n / 16) + 0.5)     n = 0 .. 15
+   S[n] = floor(16384 * sin(2 * pi * n / 16) + 0.5)
+
+``C`` runs 16384, 15137, 11585, 6270, 0, -6270, -11585, -15137, -16384,
+-15137, -11585, -6270, 0, 6270, 11585, 15137, and ``S[n] = C[(n - 4) mod 16]``.
+
+TAPS is a parameter of ``ifmux`` and is 4 at present. Values 3 to 5 are
+allowed. The value is fixed after the first synthesis as the one that comes
+nearest to 39,000 placed cells with spares.
+
+Return path
+===========
+
+Analysis bank
+-------------
+
+``x[n]`` is the 12-bit ADC stream. Branch ``p`` (0 to 15) of block ``m`` is::
+
+   u_p[m] = sat16( rnd( sum_{k=0}^{TAPS-1} h[p + 16k] * x[16(m - k) + 15 - p], 11 ) )
+
+Samples before block 0 are 0, because the histories reset to 0. The pair of
+frame cycle ``j`` feeds branch ``15 - 2j`` (sample ``2j``, ``adc_data0``) and
+branch ``14 - 2j`` (sample ``2j + 1``, ``adc_data1``). The history of a branch
+is its own lane delayed by ``8k`` cycles.
+
+Bin transform
+-------------
+
+Each carrier ``c`` has a bin ``b`` of 1 to 7. Bin 0 disables the carrier for
+that block. For an enabled carrier::
+
+   z_re = sat16( rnd( sum_{p=0}^{15} u_p * C[(b p) mod 16], 16 ) )
+   z_im = sat16( rnd( sum_{p=0}^{15} u_p * S[(b p) mod 16], 16 ) )
+
+This is ``z = sum_p u_p exp(+j 2 pi b p / 16)``. Because branch ``p`` holds
+sample ``15 - p``, the transform is the ADC stream filtered by
+``h[i] exp(+j 2 pi b i / 16)`` and taken at sample ``16m + 15``. It selects the
+positive-frequency image of bin ``b``, and a tone above the bin centre turns
+``z`` counter-clockwise from block to block (a tone a quarter of the carrier
+rate above the centre multiplies ``z`` by +j each block). A full-scale real tone
+at the bin centre, ``b / 16 * 165 MHz``, gives ``|z|`` of about 8188.
+
+The bin of a block is the value of ``RX_CONFIG.bin`` sampled once when the
+block starts in the transform, in the cycle in which its pair 0 reaches it
+(``fc`` = 4 of frame ``m``). Every branch of a block uses that one bin, and the
+bin travels with the block through the carrier datapath and the delay line.
+Each block carries a flag ``changed``, set when its bin differs from the bin of
+the carrier's previous block.
+
+Return carrier datapath
+-----------------------
+
+The carriers share one datapath, one carrier a cycle, in the order 0 to 3.
+Every carrier keeps its own state in its own register bank behind its own clock
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - state
+     - format
+     - reset
+   * - ``d_acc_re``, ``d_acc_im``
+     - 26-bit signed
+     - 0
+   * - ``wp_re``, ``wp_im`` (previous ``w``)
+     - 16-bit signed
+     - 0
+   * - ``k`` (slope)
+     - 16-bit signed, Q14
+     - 0
+   * - ``g`` (gain)
+     - 16-bit unsigned, Q12
+     - 4096
+   * - ``au_re``, ``au_im``, ``al_re``, ``al_im``
+     - 27-bit signed
+     - 0
+   * - ``alarm``, ``pending``
+     - 1 bit
+     - 0
+   * - ``g_new``, ``k_new``
+     - as ``g`` and ``k``
+     - 0
+   * - ``PILOT_UPPER``, ``PILOT_LOWER`` readback
+     - 24-bit unsigned
+     - 0
+
+For every block ``m`` in which the carrier is enabled, the steps below run in
+this order. Steps 1 to 3 are the sample path, steps 4 and 5 the detectors and
+the dump, and step 6 the loop update.
+
+1. LO leakage. ``d = d_acc >>> 10`` per component, and ``w = sat16(z - d)``.
+   Unless ``freeze_lo_net`` is set,
+   ``d_acc = sat26(d_acc + ((w <<< 10) >>> dstep))``, with ``dstep`` 0 to 15.
+   The new ``d_acc`` is used from block ``m + 1``.
+
+2. Tilt. ``e_re = sat16(w_re - rnd(k * wp_im, 14))`` and
+   ``e_im = sat16(w_im + rnd(k * wp_re, 14))``, which is ``e = w + j k w'``
+   with ``w'`` the previous ``w``. Then ``wp = w``.
+
+3. Gain. ``y_re = sat14(rnd(g * e_re, 12))`` and
+   ``y_im = sat14(rnd(g * e_im, 12))``. If either component saturates, the
+   sticky bit ``rx_saturated[c]`` is set.
+
+4. Detectors. With ``n = m mod 4``, the upper detector turns ``e`` by
+   ``(-j)^n`` and the lower one by ``(+j)^n``, and each adds the result to its
+   accumulators (``au`` and ``al``). The upper pilot lies a quarter of the
+   carrier rate above the centre, so the turn brings it to DC.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - n
+        - ``(-j)^n e`` (re, im)
+        - ``(+j)^n e`` (re, im)
+      * - 0
+        - ``e_re``, ``e_im``
+        - ``e_re``, ``e_im``
+      * - 1
+        - ``e_im``, ``-e_re``
+        - ``-e_im``, ``e_re``
+      * - 2
+        - ``-e_re``, ``-e_im``
+        - ``-e_re``, ``-e_im``
+      * - 3
+        - ``-e_im``, ``e_re``
+        - ``e_im``, ``-e_re``
+
+   The accumulators never wrap within a window of ``2^L`` samples for
+   ``L`` up to 11.
+
+5. Dump. With ``L = 4 + CONTROL.pilot_len`` (4 to 11), a dump happens in the
+   block with ``m mod 2^L = 2^L - 1``. It uses the accumulators including this
+   block's sample, and ``g`` and ``k`` are the values used for block ``m``::
+
+      a_u   = au >>> (L + 4)                per component, fits 12-bit signed
+      a_l   = al >>> (L + 4)
+      Pu    = a_u_re^2 + a_u_im^2           24-bit unsigned
+      Pl    = a_l_re^2 + a_l_im^2
+      Pm    = (Pu + Pl) >> 1
+      alarm = (Pm < ALARM_LEVEL)
+      G2    = (g * g) >> 12                 20-bit
+      M     = min((G2 * Pm) >> 12, 2^24 - 1)
+      err   = GAIN_TARGET - M               signed
+      g_new = clamp(g + (err >>> gstep), gmin, gmax)
+      k_new = clamp(k + ((Pl - Pu) >>> kstep), -kmax, kmax)
+
+   ``PILOT_UPPER`` takes ``Pu`` and ``PILOT_LOWER`` takes ``Pl``. When ``alarm``
+   rises from 0 to 1 the sticky bit ``alarm_raised[c]`` is set. The dump sets
+   ``pending`` and clears the accumulators, so block ``m + 1`` starts a new
+   sum. The alarm is updated in this step, before the update of step 6 is
+   applied.
+
+6. Application. At the carrier's next enabled block (normally ``m + 1``), if
+   ``pending`` is set, ``g = g_new`` and ``k = k_new`` unless
+   ``freeze_gs_net[c]`` is set. The new values are used from the block after
+   that (normally ``m + 2``). ``pending`` is cleared whether or not the update
+   was applied.
+
+The alarm measures the pilots at ``e``, ahead of the gain, so it never depends
+on ``g``. The gain loop scales the measured power by ``g^2`` and drives ``M``
+toward ``GAIN_TARGET``. The slope loop drives the two pilot powers to equal.
+``gstep`` and ``kstep`` run from 0 to 31, and ``kmax`` from 0 to 16383. Note
+that ``err >>> 31`` is -1 for a negative error, so at the reset value of
+``gstep`` a running loop still lowers ``g`` by one at each dump with a negative
+error. The reference model asserts the
+signs of both loops: a positive ``err`` never lowers ``g`` and ``Pl > Pu``
+never lowers ``k``, except where the clamp acts.
+
+A host write of ``GAIN`` or ``SLOPE`` sets ``g`` or ``k`` from a block boundary
+on. If a loop update is applied at that same boundary, the host write wins and
+the whole pending update is dropped.
+
+A block with bin 0 leaves every state of the carrier unchanged (its clock gate
+is off). It has no dump and no application, and its output is invalid. The
+window and the block count ``m`` continue regardless, so the block count used
+by steps 4 and 5 is the global block index.
+
+Freeze nets
+-----------
+
+Each carrier has two freeze nets. They are named nets that synthesis keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - net
+     - stops
+     - A0
+     - A1
+   * - ``freeze_lo_net[c]``
+     - step 1 update of ``d_acc``
+     - ``RX_CONFIG.freeze_lo``
+     - ``RX_CONFIG.freeze_lo``
+   * - ``freeze_gs_net[c]``
+     - step 6 application
+     - ``RX_CONFIG.freeze_gs``
+     - ``RX_CONFIG.freeze_gs | rx_alarm[c]``
+
+``freeze_gs_net`` is sampled in exactly the turn in which the update is
+applied, one carrier turn after the dump that computed it. Neither net stops the
+detectors, the dump or the alarm. In A1 a dump that raises the alarm therefore
+has its update dropped, and a dump that clears it has its update applied.
+
+Return output
+-------------
+
+Carrier ``c`` of block ``m`` leaves the datapath with ``valid = (bin != 0)``,
+``i = y_re`` and ``q = y_im``, and with ``i = q = 0`` when ``valid`` is 0. It
+then passes its return delay line and is driven on ``car_rx<c>_valid``,
+``car_rx<c>_i`` and ``car_rx<c>_q``, all four carriers in the ``car_frame``
+cycle.
+
+Transmit path
+=============
+
+Carrier input
+-------------
+
+In ``fc`` = 7 of frame ``q``, each carrier's input is captured into a word with
+the carrier's bin ``TX_CONFIG.bin[c]``, its valid and its sample. The word is
+all zero when the valid is 0. A valid in any other frame cycle is dropped and
+sets the sticky bit ``tx_frame_error[c]``. The word passes the carrier's
+transmit delay line. The carrier is on for output block ``q`` when the delayed
+word has ``valid`` = 1 and a nonzero bin. Because the bin travels in the word,
+a bin or enable change applies from the first sample captured after it, and
+samples already in the delay line leave on the bin they were captured with.
+
+Transmit carrier datapath
+-------------------------
+
+The four carriers share one datapath in the order 0 to 3. Each has ``ap``
+(previous ``a``, 16-bit, reset 0) and its configuration: ``gt`` (Q12 unsigned,
+reset 4096), ``kt`` (Q14 signed, reset 0), ``Au`` and ``Al`` (14-bit signed,
+reset 0). For an output block ``q`` in which the carrier is on, with ``s`` the
+14-bit sample of the word::
+
+   a_re = sat16( rnd(gt * s_re, 12) )
+   a_im = sat16( rnd(gt * s_im, 12) )
+   p_re = sat16( a_re - rnd(kt * ap_im, 14) )
+   p_im = sat16( a_im + rnd(kt * ap_re, 14) )       then ap = a
+   Z_re = sat16( p_re + Au * Re(j^n) + Al * Re((-j)^n) )
+   Z_im = sat16( p_im + Au * Im(j^n) + Al * Im((-j)^n) )
+
+``n = q mod 4``, where ``q`` is the block in which the word leaves the delay
+line (the word of block ``q - D`` is sent as block ``q``). The upper pilot
+``Au j^n`` turns by +j a block and lies a quarter of the carrier rate above the
+bin centre, and the lower pilot ``Al (-j)^n`` lies the same distance below it.
+When the carrier is off, ``Z`` is 0, it adds nothing to the transform, and
+``ap`` holds.
+
+Inverse transform
+-----------------
+
+For block ``q`` and ``s`` = 0 to 15, summing over the carriers that are on::
+
+   v_s = sat16( rnd( sum_c ( Z_re[c] * C[(b_c s) mod 16] - Z_im[c] * S[(b_c s) mod 16] ), 16 ) )
+
+This is ``v_s = Re(sum_c Z[c] exp(+j 2 pi b_c s / 16))``, the inverse of the
+return convention, with the phase of ``Z`` referred to sample ``s`` = 0 of the
+block. Carriers on one bin add before the saturation.
+
+Synthesis bank
+--------------
+
+::
+
+   y[16q + s] = sat12( rnd( sum_{k=0}^{TAPS-1} h[s + 16k] * v_s[q - k], 14 ) )
+
+``v`` of blocks before block 0 is 0. The pair ``(y[16q + 2j], y[16q + 2j + 1])``
+is driven on (``dac_data0``, ``dac_data1``). The nets ``dac_sat0`` and
+``dac_sat1`` are 1 when the sample of that lane was clipped. They are
+registered with ``y``, named and kept. A carrier at full scale (``|Z|`` of
+about 8191) gives a DAC tone of about 512, so four carriers fit the 12-bit
+range.
+
+Delay lines
+===========
+
+Each of the eight delay lines holds one word a frame, written and read at a
+fixed frame slot, in its own SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - return word
+     - transmit word
+   * - [13:0]
+     - i
+     - i
+   * - [27:14]
+     - q
+     - q
+   * - [28]
+     - valid
+     - valid
+   * - [31:29]
+     - 0
+     - bin
+
+The delay ``D`` runs from 0 to 512. The output for block ``m`` is the word of
+block ``m - D``. ``D`` = 0 takes a bypass of the same pipeline depth, so the
+delay adds exactly ``8 D`` cycles. A new ``D`` is taken when a block reaches the
+delay line, and that block is the first written under it.
+
+Fill rule. The output is invalid (word 0) until ``D`` new words have been
+written after any of these events:
+
+* a reset,
+* a change of ``D``,
+* a return block with ``changed`` = 1 (return lines only).
+
+The block that carries the event counts as the first new word, so exactly the
+next ``D`` blocks, starting with it, leave invalid. An event during a fill
+starts the count again. ``D`` = 0 never fills. While a line fills, its bit in
+``STATUS`` (``rx_filling[c]`` or ``tx_filling[c]``) is set. No unwritten or
+stale word leaves the block, because the SRAM contents are not reset.
+
+SRAM access
+-----------
+
+Each line owns one ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
+``sram_512x32``. Port 0 does one read and one write a frame. Port 1 is tied
+inactive (``clk1`` = 0, ``csb1`` = 1, ``addr1`` = 0). The macro's ``clk0``
+comes from a clock gate enabled only in the read-request cycle and the
+write-request cycle, so the macro sees exactly two rising edges a frame at any
+``D``. With the input word presented in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle or edge
+     - action
+   * - cycle ``t``
+     - read request from registers: ``csb0`` = 0, ``web0`` = 1,
+       ``addr0 = (wp - D) mod 512``
+   * - edge ``t + 1``
+     - macro latches the read
+   * - cycle ``t + 1``
+     - clock enable low (checked by an assertion in the wrapper)
+   * - cycle ``t + 2``
+     - write request: ``csb0`` = 0, ``web0`` = 0, ``addr0 = wp``,
+       ``wmask0`` = 1111, ``din0`` = word
+   * - edge ``t + 3``
+     - read data captured into the output register, macro latches the write,
+       ``wp`` increments
+
+The macro drives its read data after the falling edge of its clock, which leaves
+half a cycle at the slow corner for a single-cycle read, and its Liberty view is
+typical only. The read is therefore captured two cycles after the request edge,
+under a multicycle constraint (setup 2, hold 1) whose premise, no macro clock
+edge at ``t + 2``, is the wrapper's assertion. ``D`` = 512 reads the address
+about to be written, which works because the read comes first. Every timing
+figure through the macro is an estimate that rests on its typical-only view.
+
+The return line of carrier ``c`` takes its word at ``fc = (5 + c) mod 8`` and
+the transmit lines at ``fc`` = 0. Each presents its output three cycles after
+the input and holds it for eight cycles.
+
+Latency
+=======
+
+Latency at ``D`` = 0 is constant for every carrier, bin and reset, and is at
+most 40 cycles. Each grows by ``8 D`` cycles with the delay. The return latency
+is counted from the cycle in which a block's last ADC pair is on the pins
+(``fc`` = 7) to the cycle in which that block's carrier sample is on
+``car_rx`` with its valid. The transmit latency is counted from the
+``car_frame`` cycle in which a carrier sample is on ``car_tx`` to the cycle in
+which the first DAC sample that it affects (pair 0 of the block) is on
+``dac_data0`` and ``dac_data1``. A unit presents a result in a cycle when its
+output register holds it, and cycle 0 is the reference cycle.
+
+.. list-table:: Return stages
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - cycles
+     - result presented
+   * - ADC input register (pair ``j`` in cycle ``j - 6``)
+     - 1
+     - 1
+   * - analysis bank, 3 stages (pair ``j`` in cycle ``j - 3``)
+     - 3
+     - 4
+   * - bin transform, 3 stages, four ``z`` held for 8 cycles
+     - 3
+     - 7
+   * - wait for the carrier's turn (carrier ``c`` enters in ``7 + c``)
+     - 0 to 3
+     - 7 + c
+   * - carrier datapath: LO leakage 1, tilt 3, gain 3
+     - 7
+     - 14 + c
+   * - delay line, 3 stages, output held for 8 cycles
+     - 3
+     - 17 + c
+   * - output register, loaded in ``fc`` = 6
+     - 7 - c
+     - 24
+
+.. list-table:: Transmit stages
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage
+     - cycles
+     - result presented
+   * - carrier input register
+     - 1
+     - 1
+   * - delay line at slot ``fc`` = 0, 3 stages, output held for 8 cycles
+     - 3
+     - 4
+   * - wait for the carrier's turn (carrier ``c`` enters in ``4 + c``)
+     - 0 to 3
+     - 4 + c
+   * - carrier datapath: gain 3, tilt 3, pilots and saturation 1
+     - 7
+     - 11 + c
+   * - inverse transform, started when carrier 3 is presented (cycle 14)
+     - 3
+     - pair ``j`` in 17 + j
+   * - synthesis bank, 3 stages
+     - 3
+     - pair ``j`` in 20 + j
+   * - DAC output register
+     - 1
+     - pair ``j`` in 21 + j
+
+The return latency is 24 cycles and the transmit latency 21 cycles, and the
+registers ``RX_LATENCY`` and ``TX_LATENCY`` read these constants. The return
+figure can only move in steps of 8, because both the last ADC pair and the
+carrier output sit in ``fc`` = 7. The 16 cycles of return margin and 19 of
+transmit margin below the limit of 40 are kept for deeper pipelines. Every
+multiplier is split over two register stages, and no stage holds more than
+about eight full-adder delays at ss_100C_1v60.
+
+Resets
+======
+
+``crst_n`` resets the ``cclk`` domain and ``rrst_n`` the ``rclk`` domain. Each
+is asserted asynchronously and released through a two-flop reset synchronizer
+of its own domain, which ``scan_mode`` = 1 bypasses. Either reset can be
+asserted alone, and both clocks run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - reset
+     - effect
+     - minimum low time
+   * - ``crst_n``
+     - Every ``cclk`` flop takes its reset value (datapath histories,
+       accumulators and pipeline registers 0, loop state and registers as
+       listed). The frame counter restarts and every delay line fills again.
+       Carrier outputs, ``car_frame`` and the DAC outputs are 0, transmit
+       samples are ignored, and a register access waits and completes after
+       release. The SRAM contents and the bridge's read-data holding register
+       are not reset.
+     - 120 ns
+   * - ``rrst_n``
+     - The bridge's ``rclk`` side is reset: ``reg_ack`` and ``reg_rdata`` are
+       0 and no request is accepted. The register file and both datapaths run
+       on unchanged. The address, write-enable and write-data holding
+       registers are not reset.
+     - 120 ns
+
+Both minimum lengths are three ``rclk`` cycles. For ``crst_n`` this covers the
+``rclk`` acknowledge synchronizer of the bridge, so an acknowledge from before
+the reset never completes a later access, and it also covers the ``cclk``
+synchronizer. For ``rrst_n`` it covers the ``rclk`` synchronizer and lets the
+``cclk`` side see the request drop and lower its acknowledge before the
+``rclk`` side leaves reset. Every pipeline register resets asynchronously, so
+no pipeline needs flushing. A cut register access is performed whole or not at
+all, because the holding registers carry no reset and load only while the
+handshake is idle.
+
+Register file and bridge
+========================
+
+Every register sits in the ``cclk`` domain. ``reg_bridge`` carries an access
+from ``rclk`` to ``cclk`` with a four-phase request and acknowledge pair, each
+crossing through a two-flop synchronizer, and returns the read data the same
+way. These, with the two reset synchronizers, are the only crossings. The map,
+the handshake and the bridge's behaviour around resets are given in the
+interface document, sections *Register port* and *Register map*.
+
+A configuration field is sampled once per block by the unit that uses it, so
+every block is processed with one setting. A bin or enable change acts at the
+bin transform (return) or at the capture (transmit), and a delay change at the
+delay line, and each travels down the pipeline with its block.
+
+Test and clock gates
+====================
+
+Every flop is a scan flop. Eight chains are stitched by location after
+placement, seven in the ``cclk`` domain and one in the ``rclk`` domain, so no
+chain crosses a clock. ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL
+with ``scan_out`` driven 0, and the chains are stitched in the layout.
+``scan_mode`` = 1 bypasses both reset synchronizers.
+
+Clock gates are instances of ``clock_gate``, which wraps
+``sky130_fd_sc_hd__sdlclkp_1`` with ``scan_en`` on its test enable. There is one
+gate for each carrier section:
+
+* each return carrier's loop bank, enabled in that carrier's turn when its bin
+  is nonzero,
+* each transmit carrier's bank,
+* each delay line's control and its SRAM clock.
+
+Because ``scan_en`` opens the SRAM clock gates, shift leaves the SRAM contents
+undefined. The ``crst_n`` that follows test restarts every fill.
+
+Stepping A1
+===========
+
+A1 is a metal-only change of the routed A0 database with two functions:
+
+* pilot-loss hold, in which ``freeze_gs_net[c]`` becomes
+  ``freeze_gs | rx_alarm[c]`` (LO-leakage loop, detectors and alarm keep
+  running, so the hold ends when the pilots return),
+* a transmit clip flag in ``STICKY`` bit 31, set when ``dac_sat0`` or
+  ``dac_sat1`` is 1 and cleared by writing one.
+
+Each change uses at most 30 spare gates and one spare flop, and leaves
+diffusion, poly, li1, licon, via4 and met5 identical to A0. A0 therefore keeps
+these nets by name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - net
+     - unit and meaning
+   * - ``rx_alarm[3:0]``
+     - carrier datapath, alarm state
+   * - ``freeze_gs_net[3:0]``, ``freeze_lo_net[3:0]``
+     - carrier datapath, freeze nets
+   * - ``dac_sat0``, ``dac_sat1``
+     - synthesis bank, saturation of each DAC lane
+   * - ``sticky_we``
+     - register file, write strobe of ``STICKY``
+   * - ``wdata[31]``
+     - register file, bit 31 of the ``cclk`` write data
+   * - ``sticky_rd_sel``
+     - register file, read select of ``STICKY``
+   * - ``rdata_next[31]``
+     - register file, input of bit 31 of the ``cclk`` read-data holding
+       register
+
+Bit 31 of the ``cclk`` read-data holding register and bit 31 of the
+``reg_rdata`` output register exist in A0, although A0 always loads 0 into
+them. Without them the clip flag would need three flops, where A1 may use one.
+The netlist is checked for these registers and nets after every synthesis.
+
+Spares
+------
+
+Spares are inserted after global placement as small clusters of inverters,
+NAND2, NOR2, AOI21, MUX2 and ``cclk`` scan flops, with the flops on clock
+leaves and in the chains. Every 100 x 100 um window of the core that lies at
+least half over standard-cell rows, slid in 10 um steps, holds at least 12
+spare gates and 2 spare flops counted by cell centre, and the spares are at
+least 2% of the instances.
+
+A plain grid misses the narrow channels, because a 50 um grid puts one column
+inside a 70 um channel. Clusters of six gates and one flop therefore stand
+every 45 um along the centre line of every channel and of the east strip, so a
+window along a channel holds at least two clusters (12 gates, 2 flops). The
+open slot gets a 50 um grid of three gates and one flop, so a window there
+holds at least four points (12 gates, 4 flops). The channels and the strip give
+about 190 clusters and the slot about 110 points, about 1,800 spares in all
+(4.6% of 39,000 instances), denser around the return carrier datapath and the
+register file where A1 lands.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the standard-cell area (logic, spares, taps, clock and repair
+buffers, without fill or decap) over the core area outside the macro
+footprints. The sizes below derive the outline from the cell estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - quantity
+     - value
+   * - standard-cell area (estimate, TAPS = 4, spares included)
+     - 440,000 um2
+   * - area outside macros at 46%
+     - 956,500 um2
+   * - macro footprint, 8 x 683.10 x 416.54 um
+     - 2,276,300 um2
+   * - core area needed
+     - 3,232,800 um2
+   * - 1.6:1 outline for that area
+     - 2,274 x 1,421 um
+   * - core chosen (height set by the macro stack below)
+     - 2,276.0 x 1,420.0 um (1.603:1)
+   * - area outside macros
+     - 955,600 um2, 46.0%
+
+The long side runs west to east along the data flow.
+
+Macro rows and channels
+-----------------------
+
+The macros stand in three rows of three with the north-west position left open.
+They block met1 to met4 entirely, so every signal runs in the channels.
+
+.. list-table:: North to south
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - size (um)
+     - sum (um)
+   * - north strip, clear of cells
+     - 5.19
+     - 5.19
+   * - north macro row
+     - 416.54
+     - 421.73
+   * - northern row channel, halos included
+     - 80.00
+     - 501.73
+   * - middle macro row
+     - 416.54
+     - 918.27
+   * - southern row channel, halos included
+     - 80.00
+     - 998.27
+   * - south macro row
+     - 416.54
+     - 1,414.81
+   * - south strip, clear of cells
+     - 5.19
+     - 1,420.00
+
+.. list-table:: West to east
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - size (um)
+     - sum (um)
+   * - west strip (part of the open slot in the north row)
+     - 26.70
+     - 26.70
+   * - west macro column
+     - 683.10
+     - 709.80
+   * - western column channel, halos included
+     - 70.00
+     - 779.80
+   * - middle macro column
+     - 683.10
+     - 1,462.90
+   * - eastern column channel, halos included
+     - 70.00
+     - 1,532.90
+   * - east macro column
+     - 683.10
+     - 2,216.00
+   * - east strip, carrier port registers
+     - 60.00
+     - 2,276.00
+
+The north and south strips carry the port 1 ties of the outer rows that sit on
+the macros' top edges (``clk1`` and ``addr1[1:0]``). They are 5.19 um wide,
+too narrow for a standard-cell row, so they are kept clear of cells. No row
+narrower than 14 um is left beside a macro, because such rows get no tap cells.
+The west strip is 26.7 um.
+
+Every macro has a halo on all sides for its ties and ring, and is oriented so
+that its port 0 pins (``clk0``, ``csb0``, ``web0``, ``addr0`` on one side and
+``din0``, ``dout0``, ``wmask0`` on the adjacent side) face a channel. The north
+row keeps its port 0 side toward the northern row channel and the south row is
+mirrored to face the southern row channel. The return delay lines take the four
+macros nearest the north-east corner (north middle, north east, middle east,
+south east) and the transmit delay lines the four nearest the south-west (middle
+west, middle middle, south west, south middle).
+
+Placement regions
+-----------------
+
+The open slot (709.8 x 416.54 um, about 295,700 um2) lies beside the converter
+pins on the west edge and the register and scan pins on the north edge. It
+holds the two polyphase banks, which carry the full-rate data. At 14,500 cells
+of about 11.5 um2 they need about 167,000 um2, 56% of the slot. At TAPS = 5 they
+need about 204,000 um2 (69%) and spill into the north end of the western column
+channel, which must be checked before that value is chosen.
+
+The bin transform and the inverse transform sit at the west end of the
+northern row channel, with a wire stage for the two branch values a cycle that
+cross each way. The return and transmit carrier datapaths and the register file
+take the rest of the two row channels and the two column channels. The east
+strip holds the carrier port registers under the east pins. Outside the slot
+and the clear strips about 636,000 um2 remain for about 270,000 um2 of cells,
+about 42% before the halos.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - edge
+     - ports
+     - pins
+     - length used
+   * - west
+     - ``cclk``, ADC and DAC data
+     - 49
+     - open slot, 416.5 um
+   * - north
+     - register port, ``rclk``, ``rrst_n``, ``crst_n``, scan
+     - 98
+     - open slot, 709.8 um
+   * - east
+     - carrier ports and ``car_frame``
+     - 233
+     - full edge, 1,420 um
+
+The east edge carries a pin every 6.1 um on average, so its port registers
+stand in the east strip directly under the pins.
+
+Power grid
+----------
+
+The grid has met1 rails along the cell rows, met4 straps over the
+standard-cell areas and horizontal met5 straps across the whole block. The met5
+straps pass over the macros and join each macro's own met4 ring, 4.76 um inside
+its edge, through via4. They connect to the chip grid at both ends, on the west
+and east edges. Signals use met1 to met4, and met5 carries power only.
+
+The static drop limit is 2% of the supply on each rail (36 mV at the nominal
+1.8 V). The block is one level, so the limit is not shared with another
+level. Half of it (18 mV) is given to the met5 straps and half to met4, met1
+and the vias. For a load spread evenly along straps of length
+``W`` = 2,276 um fed from both ends, the drop at the centre is
+``R_sq * I * W / (8 * w)``, where ``w`` is the total met5 width of one net and
+``R_sq`` = 0.0285 ohm per square. Each mW of block power (0.56 mA at 1.8 V)
+therefore needs 0.25 um of met5 width per net within 18 mV. Each SRAM is taken
+at 1.5 mW (an estimate, since its view is typical only), so the eight draw 12 mW
+and need 3.0 um, two straps of the minimum 1.6 um width. The standard-cell power
+is taken from the activity of the testbench's workload run, and the strap pitch
+gives at least 0.25 um per net for each mW of the total.
+
+Status
+======
+
+The RTL is not frozen yet. TAPS stays at 4 until the first synthesis of the
+whole block.
