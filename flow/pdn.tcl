@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_design_views
+read_db $results/2_scan_replace.odb
+
+# supplies
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# standard-cell grid
+# met4 straps stand closer than the narrowest row piece (the east strip), so
+# that every rail reaches one; met5 runs to both side edges as the block pins
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_strap_pitch \
+  -offset [expr {$met4_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer $strap_layer -width $met5_strap_width -pitch $met5_strap_pitch \
+  -offset [expr {$met5_strap_pitch / 2}] -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers [list met4 $strap_layer]
+
+# SRAM rings
+# The macro's met4 ring sides take via4 from every met5 strap crossing it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+  -halo [list $fp_macro_halo $fp_macro_halo $fp_macro_halo $fp_macro_halo] -grid_over_boundary
+add_pdn_connect -grid sram -layers [list met4 $strap_layer]
+
+pdngen
+
+save_stage 3_pdn

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_design_views
+read_db $results/6_scan_stitch.odb
+read_timing_setup
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set report_dir $results/reports
+file mkdir $report_dir
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# legalize, repair, legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  stage_failure "placement not legal: $message"
+}
+
+# supplies on their rails
+foreach net [list $power_net $ground_net] {
+  if {[catch {check_power_grid -net $net} message]} {
+    stage_failure "power grid of $net: $message"
+  }
+}
+
+# congestion of the legal placement, without the markers of the global stage
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+global_route -allow_congestion -congestion_report_file $report_dir/place_detail_congestion.rpt
+
+# timing at ss with placement parasitics and on-chip variation
+# The constraints carry the same derate; it is set again so that this report
+# holds 5% whatever constraints file the flow is given.
+set_timing_derate -early [expr {1.0 - $timing_derate}]
+set_timing_derate -late [expr {1.0 + $timing_derate}]
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+  > $report_dir/place_detail_setup.rpt
+
+# worst paths by unit
+proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  if {![regexp {^(.*)/[^/]+$} $name -> inst]} {
+    return port
+  }
+  if {[regexp {^([^.]+)\.} $inst -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+array set unit_count {}
+array set unit_worst {}
+set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $unit_report_slack]
+set report [open $report_dir/place_detail_paths_by_unit.rpt w]
+puts $report [format "%-28s %-28s %6s %9s" from to paths worst_ns]
+foreach path_end $path_ends {
+  # the pins run back from the endpoint to the clock source; the launch is at a register's clock pin
+  set pins [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+  set start [lindex $pins end]
+  foreach pin $pins {
+    if {[string match */CLK $pin]} {
+      set start $pin
+    }
+  }
+  set slack [expr {[$path_end slack] * 1e9}]
+  set key "[unit_of $start] [unit_of [lindex $pins 0]]"
+  set unit_count($key) [expr {[info exists unit_count($key)] ? $unit_count($key) + 1 : 1}]
+  if {![info exists unit_worst($key)] || $slack < $unit_worst($key)} {
+    set unit_worst($key) $slack
+  }
+}
+set ranked {}
+foreach key [array names unit_count] {
+  lappend ranked [list $unit_worst($key) $key]
+}
+foreach entry [lsort -real -index 0 $ranked] {
+  set key [lindex $entry 1]
+  puts $report [format "%-28s %-28s %6d %9.3f" [lindex $key 0] [lindex $key 1] $unit_count($key) $unit_worst($key)]
+}
+close $report
+puts [exec cat $report_dir/place_detail_paths_by_unit.rpt]
+
+set worst [sta::worst_slack_cmd max]
+puts [format "placed setup WNS %.3f ns against %.3f ns: %s" [expr {$worst * 1e9}] $setup_wns_limit \
+  [expr {$worst * 1e9 >= $setup_wns_limit ? "met" : "missed"}]]
+
+save_stage 7_place_detail

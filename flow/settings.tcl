@@ -1,0 +1,217 @@
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and kit
+set top ifmux
+set netlist [setting_from_env FLOW_NETLIST $flow_root/build/synth/ifmux.v]
+set sdc_file [setting_from_env FLOW_SDC $flow_root/constraints/ifmux_flow.sdc]
+set results [setting_from_env FLOW_RESULTS $flow_root/build/pnr]
+set threads [setting_from_env FLOW_THREADS 8]
+
+set pdk $::env(PDK_ROOT)/sky130A
+set tech_lef $pdk/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# run-time copies of the SRAM views: the LEF with antenna gate areas, and the
+# typical-only timing view without its 0.04 ns pin slew limit
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef [setting_from_env SRAM_LEF $pdk/libs.ref/sky130_sram_macros/lef/$sram_master.lef]
+set sram_lib [setting_from_env SRAM_FLOW_LIB $flow_root/build/kit/${sram_master}_TT_1p8V_25C.lib]
+
+proc read_design_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_liberty $::slow_lib
+  read_liberty $::sram_lib
+}
+
+proc save_stage {name} {
+  file mkdir $::results
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+proc stage_failure {message} {
+  puts "FLOW-FAIL: $message"
+  exit 1
+}
+
+# floorplan
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set fp_utilization 0.46
+set fp_aspect 1.6
+set fp_die_margin {5.52 5.44}
+# Repair buffers count in the utilization: timing-driven placement and
+# repair_design added 10.6% to the cell area of the synthesized netlist.
+set fp_repair_allowance 0.106
+set fp_edge_strip 5.44
+set fp_east_strip 60.0
+set fp_macro_halo 10.0
+set fp_min_row_width 14.0
+# Macro top edges sit 0.8 um above a multiple of the 6.9 um gcell, where SRAM
+# pins routed cleanly on sky130hd; other offsets overflowed there.
+set fp_macro_edge_grid 6.9
+set fp_macro_edge_offset 0.8
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# macro positions, row 0 south and column 0 west; north-west stays open
+# The centre macro is as near the south-west corner as the north-east one, so
+# it goes to transmit and the south-east macro to return.
+set macro_open_position {2 0}
+set macro_return_positions {{2 2} {2 1} {1 2} {0 2}}
+set macro_transmit_positions {{0 1} {0 0} {1 1} {1 0}}
+set macro_return_pattern {*rx_delay*}
+set macro_transmit_pattern {*tx_delay*}
+# port 0 pins lie on the south and west edges in R0; transmit faces the
+# southern row channel and the western column channel, return the others
+set macro_orientation {
+  {0 0} R180
+  {0 1} MX
+  {0 2} MX
+  {1 0} MY
+  {1 1} R0
+  {1 2} MX
+  {2 1} R0
+  {2 2} R0
+}
+
+# pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set west_pins {cclk adc_data0* adc_data1* dac_data0* dac_data1*}
+set east_pins {car_*}
+set north_pins {rclk rrst_n reg_* crst_n scan_*}
+
+proc macro_grid_edges {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      set box [$inst getBBox]
+      lappend xs [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      lappend ys [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return [list [lsort -unique -real -index 0 $xs] [lsort -unique -real -index 0 $ys]]
+}
+
+proc constrain_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_y0 [expr {[$core yMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  lassign [macro_grid_edges] columns rows
+  set slot_bottom [lindex $rows 1 1]
+  set north_end [expr {[lindex $columns 1 0] - $::fp_macro_halo}]
+  set strip $::fp_edge_strip
+  foreach {side patterns low high} [list \
+      left $::west_pins $slot_bottom [expr {$core_y1 - $strip}] \
+      top $::north_pins $core_x0 $north_end \
+      right $::east_pins [expr {$core_y0 + $strip}] [expr {$core_y1 - $strip}]] {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $side $low $high]
+  }
+}
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set strap_layer met5
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 46.0
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {cclk cclk cclk cclk cclk cclk cclk rclk}
+set scan_band 40.0
+set sync_first_stage_pattern {\.meta(\$|_reg|$)}
+
+proc scan_master_name {master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?)(df[a-z]+)_([0-9]+)$} $master_name -> prefix enable base drive]} {
+    return ""
+  }
+  set scan_base [expr {$enable eq "e" ? "se$base" : "s$base"}]
+  foreach candidate [list ${prefix}${scan_base}_$drive ${prefix}${scan_base}_1] {
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# global placement
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set place_density 0.62
+# soft blockages in um, {x0 y0 x1 y1} each
+set place_soft_blockages {}
+set place_density_bin 50.0
+
+proc read_timing_setup {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $messages]
+  if {$unmatched > 0} {
+    stage_failure "$unmatched constraints in $::sdc_file match nothing"
+  }
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+}
+
+# spares
+set spare_channel_pitch 45.0
+# the slot grid is 45 um, not 50, so that a window only half over the slot
+# still holds two rows and two columns of clusters
+set spare_slot_pitch 45.0
+set spare_slot_margin 5.0
+set spare_corner_offset 7.0
+set spare_line_reach 46.0
+set spare_channel_cells {inv_2 inv_2 nand2_2 nor2_2 a21oi_2 mux2_2}
+set spare_slot_cells {{nand2_2 nor2_2 inv_2} {a21oi_2 mux2_2 inv_2}}
+set spare_flop sdfrtp_1
+set spare_clock_port cclk
+set spare_tie conb_1
+set spare_prefix spare_
+set spare_window 100.0
+set spare_window_step 10.0
+set spare_window_gates 12
+set spare_window_flops 2
+set spare_min_fraction 0.02
+
+# detailed placement and timing
+set timing_derate 0.05
+set setup_wns_limit -0.61
+# paths reported by unit: those within this slack
+set unit_report_slack 1.0
+set tie_separation 5
