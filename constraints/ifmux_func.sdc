@@ -1,0 +1,107 @@
+# clocks
+create_clock -name cclk -period 12.121 [get_ports cclk]
+create_clock -name rclk -period 40.0 [get_ports rclk]
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# test controls
+# Functional operation holds scan off: the flops load their data pins and the resets come through their synchronizers.
+# The flow's copy leaves both free, so that the shift paths get hold repair too.
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# drive and load
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# The SRAM address and mask pins ask for 0.04 ns, which no driver reaches, so every net is held to the SRAM's
+# default limit instead.
+set_max_transition 0.5 [current_design]
+
+# port budgets against the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set converter_clock [at_mean_arrival cclk]
+set register_clock [at_mean_arrival rclk]
+
+# converters, west edge
+set adc_ports [get_ports {adc_data0[*] adc_data1[*]}]
+set dac_ports [get_ports {dac_data0[*] dac_data1[*]}]
+set_input_delay {*}$converter_clock -max 4.8 $adc_ports
+set_input_delay {*}$converter_clock -min 0.0 $adc_ports
+set_output_delay {*}$converter_clock -max 4.8 $dac_ports
+set_output_delay {*}$converter_clock -min 0.0 $dac_ports
+
+# carriers, east edge
+set carrier_inputs [get_ports {car_tx*}]
+set carrier_outputs [get_ports {car_rx* car_frame}]
+set_input_delay {*}$converter_clock -max 6.0 $carrier_inputs
+set_input_delay {*}$converter_clock -min 0.0 $carrier_inputs
+set_output_delay {*}$converter_clock -max 6.0 $carrier_outputs
+set_output_delay {*}$converter_clock -min 0.0 $carrier_outputs
+
+# register port, north edge
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay {*}$register_clock -max 18.0 $register_inputs
+set_input_delay {*}$register_clock -min 0.0 $register_inputs
+set_output_delay {*}$register_clock -max 18.0 $register_outputs
+set_output_delay {*}$register_clock -min 0.0 $register_outputs
+
+# scan, north edge
+# The timer checks the scan data pins whatever scan_en holds, so the chain ends are timed in this mode too. A budget of
+# 4 ns leaves the wires from the north edge about 7.7 ns of a converter cycle, and costs nothing at the shift rate.
+# Chain 7 holds the rclk flops and chains 0 to 6 the cclk flops.
+set scan_budget 4.0
+set rclk_chain 7
+for {set chain 0} {$chain < 8} {incr chain} {
+  set chain_clock [expr {$chain == $rclk_chain ? $register_clock : $converter_clock}]
+  set_input_delay {*}$chain_clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
+# scan_en and scan_mode reach the rclk flops too, where the bound between the clocks covers them
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$converter_clock -max $scan_budget $scan_controls
+set_input_delay {*}$converter_clock -min 0.0 $scan_controls
+
+# asynchronous resets
+# crst_n and rrst_n assert at once and release through two-flop synchronizers next to the north edge pins, so each
+# must reach its synchronizer within one converter cycle, and removal is left to the synchronizer.
+set_max_delay 12.121 -ignore_clock_latency -from [get_ports {crst_n rrst_n}]
+set_false_path -hold -from [get_ports {crst_n rrst_n}]
+
+# register bridge crossings
+# The request, the acknowledge and the held address, write data and read data cross between rclk and cclk. The held
+# words are loaded a whole handshake before the other side samples them, behind a two-flop synchronizer of the request
+# or the acknowledge. Each path is bounded to one converter cycle, so every word has settled before the synchronizer
+# that qualifies it has passed its edge on, and hold is not checked because the clocks have no fixed phase.
+set_max_delay 12.121 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
+set_max_delay 12.121 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks rclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks rclk]
+
+# delay line SRAM reads
+# Each SRAM clock is gated on only in the read and the write cycles of its frame slot, so the macro gets no edge in
+# the cycle after the read, and the read data is captured two cycles after the read edge. The assertion
+# read_has_two_cycles in delay_line checks that the gate is off in that cycle.
+set sram_read_data [get_pins {*u_sram.u_macro/dout0[*]}]
+set sram_capture [get_pins {*u_delay_line.out_word*/D}]
+set_multicycle_path -setup 2 -through $sram_read_data -to $sram_capture
+set_multicycle_path -hold 1 -through $sram_read_data -to $sram_capture

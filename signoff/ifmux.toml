@@ -1,0 +1,116 @@
+include = "signoff/ifmux.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ifmux.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifmux_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifmux_shift.sdc"]
+
+# the antenna-annotated copy of the kit's view that the flow reads
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_model.sv"]
+
+[[timing.macro_pin]]
+name = ["*u_sram.u_macro/addr0*", "*u_sram.u_macro/wmask0*", "*u_sram.u_macro/addr1*"]
+reason = "the SRAM view asks for a 0.04 ns slew on its address and mask pins, which no cell of the kit drives; the constraints hold these pins to the SRAM's default limit of 0.5 ns"
+
+# port budgets that the specification leaves to the constraints
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "cclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "crst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rrst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# the functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 4.8]
+load_ff = 10
+
+[[timing.port]]
+name = "car_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["crst_n", "rrst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every flop's reset from its pin and changes it only between shifts"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request"]
+reason = "four-phase request from rclk, taken by a two-flop synchronizer on cclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge"]
+reason = "four-phase acknowledge from cclk, taken by a two-flop synchronizer on rclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_we", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.read_hold"]
+reason = "holding registers loaded only while the handshake is idle; the cclk access follows the synchronized request and the rclk read data load follows the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains after placement, and scan_en at 0 gives the functional netlist"
+
+[power]
+workload = "test=workload"
