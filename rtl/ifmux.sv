@@ -1,5 +1,5 @@
 module ifmux #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        cclk,
   input  logic        crst_n,
