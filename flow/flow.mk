@@ -62,3 +62,49 @@ check_layout: check_floorplan check_spares
 # the placed design for sign-off's early run, and the flow that CI runs
 PLACED_DEF := $(FLOW_RESULTS)/7_place_detail.def
 CI_FLOW_TARGETS := place
+
+# layout picture of the placed design, drawn by the open tools
+PICTURE := $(BUILD)/picture/placed.png
+
+$(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl $(SRAM_LEF)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ SRAM_LEF=$(SRAM_LEF) \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+picture: $(PICTURE)
+.PHONY: picture
+
+# clock tree and routing
+.PHONY: cts route gds
+
+$(FLOW_RESULTS)/8_cts.odb: flow/cts.tcl $(flow_settings) $(FLOW_SDC) $(FLOW_RESULTS)/7_place_detail.odb
+	$(call flow_stage,flow/cts.tcl,8_cts)
+
+$(FLOW_RESULTS)/final.odb: flow/route.tcl $(flow_settings) $(FLOW_SDC) $(FLOW_RESULTS)/8_cts.odb
+	$(call flow_stage,flow/route.tcl,9_route)
+
+cts: $(FLOW_RESULTS)/8_cts.odb
+route: $(FLOW_RESULTS)/final.odb
+
+# merged layout and a picture of the routed design, by the open tools
+PYTHON_EXE ?= python3
+FINAL_GDS := $(FLOW_RESULTS)/final.gds
+ROUTED_PICTURE := $(FLOW_RESULTS)/ifmux_routed.png
+
+$(FINAL_GDS): $(FLOW_RESULTS)/final.def scripts/stream_gds.py $(SRAM_LEF)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --top $(TOP) --out $@ \
+	  --map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  --lef $(abspath $(SRAM_LEF)) \
+	  --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  --gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds \
+	  > $(FLOW_RESULTS)/gds.log 2>&1 || { tail -5 $(FLOW_RESULTS)/gds.log; exit 1; }
+	@tail -1 $(FLOW_RESULTS)/gds.log
+
+$(ROUTED_PICTURE): $(FLOW_RESULTS)/final.def scripts/layout_picture.tcl $(SRAM_LEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SRAM_LEF=$(SRAM_LEF) \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_RESULTS)/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_RESULTS)/picture.log; exit 1; }
+
+gds: $(FINAL_GDS) $(ROUTED_PICTURE)

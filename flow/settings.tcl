@@ -215,3 +215,47 @@ set setup_wns_limit -0.61
 # paths reported by unit: those within this slack
 set unit_report_slack 1.0
 set tie_separation 5
+
+# corners for the stages behind the clock tree
+set fast_lib $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corners {slow fast}
+
+# The SRAM has a typical view only, so both corners read it.
+proc read_corner_views {} {
+  define_corners {*}$::corners
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  read_liberty -corner slow $::slow_lib
+  read_liberty -corner slow $::sram_lib
+  read_liberty -corner fast $::fast_lib
+  read_liberty -corner fast $::sram_lib
+}
+
+# The kit's rules for the slow and the fast corner. Estimates from the LEF's
+# layers put a routed clock net at half its extracted load, so the stages
+# from the clock tree on estimate by the slow rules.
+set extraction_rules_slow $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules_fast $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.2
+set cts_sink_cluster_size 24
+set cts_sink_cluster_diameter 60
+set hold_margin 0.1
+set setup_margin 0.0
+# registers on port paths, against the mean clock arrival: the larger of a
+# share of the period and a fixed bound, with macros on the die
+set port_arrival_share 0.03
+set port_arrival_bound 0.5
+set scan_tree_fanout 24
+set scan_tree_buffer sky130_fd_sc_hd__buf_8
+
+# routing
+set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set antenna_ratio_margin 30
+set route_setup_wns_limit [setting_from_env FLOW_ROUTE_SETUP_LIMIT -0.2]
+set route_time_limit 5400
+set filler_cells {sky130_fd_sc_hd__fill_*}

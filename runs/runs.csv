@@ -4,3 +4,9 @@ place_01b,place_detail,-0.307,-0.741,0.060,0,,687457
 place_02,place_detail,0.083,0.000,0.196,0,,686201
 place_03,place_detail,-0.072,-0.814,0.102,0,,684831
 place_04,place_detail,-0.177,-0.327,0.266,0,,648667
+cts_01,cts,0.249,0.000,0.100,,,2946268
+route_01,route,-1.746,-462.920,0.014,0,0,2962262
+cts_02,cts,0.129,0.000,0.100,,,3023566
+route_02,global_route,-0.656,-16.158,0.107,2,,3038382
+route_03,global_route,-1.894,-107.785,0.107,2,,3040137
+route_04,route,-1.03,,0.10,2,0,3040137

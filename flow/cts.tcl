@@ -1,0 +1,282 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_corner_views
+read_db $results/7_place_detail.odb
+read_timing_setup
+set_extraction_rules_file $extraction_rules_slow
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set report_dir $results/reports
+file mkdir $report_dir
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock trees
+# The trees get no non-default rule: with one, repair after the tree stopped
+# on ODB-0445 and global routing on GRT-0183 in other blocks of this kit.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_sink_cluster_size \
+  -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+  -apply_ndr none
+report_cts -out_file $report_dir/cts.rpt
+
+# every clock has a tree
+foreach clock {cclk rclk} {
+  if {[llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*" -of_objects [get_nets $clock]]] == 0} {
+    stage_failure "clock $clock has no tree"
+  }
+}
+
+# legal places for the tree
+detailed_placement
+
+# constraints behind the tree: propagated clocks, ports at the mean arrival
+set ::clock_tree_built 1
+read_timing_setup
+set_extraction_rules_file $extraction_rules_slow
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+
+# scan_en tree
+# Repair left scan_en as a chain of buffers and inverters some twenty deep.
+# The repeaters are taken out and a tree is built by place, so that every scan
+# flop and clock gate sees the enable through the same few levels.
+proc is_repeater {inst} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc leaf_loads {net inverted} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set out [output_iterm $inst]
+      lappend ::scan_repeaters $inst
+      lappend ::scan_repeater_nets [$out getNet]
+      set parity [expr {$inverted ^ [string match *inv* [[$inst getMaster] getName]]}]
+      lappend loads {*}[leaf_loads [$out getNet] $parity]
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# groups of at most size pins: columns by x, then runs by y
+proc cluster_by_place {iterms size} {
+  set placed [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    list $iterm $x $y
+  }]
+  set groups [expr {int(ceil([llength $placed] / double($size)))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {$size * int(ceil($groups / double($columns)))}]
+  set clusters {}
+  set by_x [lsort -integer -index 1 $placed]
+  for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
+    set column [lsort -integer -index 2 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $size} {
+      lappend clusters [lrange $column $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $clusters
+}
+
+proc tree_shape {net} {
+  set buffers 0
+  set depth 0
+  set widest 0
+  set level [list $net]
+  while {[llength $level] > 0} {
+    incr depth
+    set next {}
+    foreach net $level {
+      set loads [net_loads $net]
+      set widest [expr {max($widest, [llength $loads])}]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          incr buffers
+          lappend next [[output_iterm $inst] getNet]
+        }
+      }
+    }
+    set level $next
+  }
+  return [list $buffers $depth $widest]
+}
+
+set scan_net [$block findNet $scan_enable_port]
+lassign [tree_shape $scan_net] buffers depth widest
+puts [format "scan_en from repair: %d repeaters, %d levels, widest fanout %d" $buffers $depth $widest]
+
+set scan_repeaters {}
+set scan_repeater_nets {}
+set scan_loads [leaf_loads $scan_net 0]
+foreach load $scan_loads {
+  lassign $load iterm inverted
+  if {$inverted} {
+    stage_failure "scan_en reaches [[$iterm getInst] getName] inverted"
+  }
+}
+foreach load $scan_loads {
+  set iterm [lindex $load 0]
+  $iterm disconnect
+  $iterm connect $scan_net
+}
+foreach inst $scan_repeaters {
+  odb::dbInst_destroy $inst
+}
+foreach net $scan_repeater_nets {
+  odb::dbNet_destroy $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+while {[llength [net_loads $scan_net]] > $scan_tree_fanout} {
+  foreach cluster [cluster_by_place [net_loads $scan_net] $scan_tree_fanout] {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach entry $cluster {
+      lassign $entry iterm load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $cluster]
+    insert_buffer -buffer_cell $scan_tree_buffer -load_pins $pins \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name scan_en_tree -net_name scan_en_tree
+  }
+}
+lassign [tree_shape $scan_net] buffers depth widest
+puts [format "scan_en tree: %d buffers, %d levels, widest fanout %d" $buffers $depth $widest]
+
+# slew and load on the data nets and the new tree
+repair_design
+detailed_placement
+
+# setup and hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  stage_failure "placement not legal: $message"
+}
+estimate_parasitics -placement
+
+# registers on port paths near the mean arrival
+proc port_registers {port} {
+  if {[get_property $port direction] eq "input"} {
+    set pins {}
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+      if {$clock_pin ne ""} {
+        lappend pins [get_full_name $clock_pin]
+      }
+    }
+    return $pins
+  }
+  set pins {}
+  foreach pin [get_fanin -to $port -startpoints_only] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+set clock_periods {cclk 12.121 rclk 40.0}
+set port_misses 0
+set report [open $report_dir/cts_port_arrival.rpt w]
+puts $report [format "%-6s %-6s %6s %10s %10s %10s" clock corner ports mean_ns worst_ns bound_ns]
+foreach {clock period} $clock_periods {
+  set sinks [::clock_arrival::sinks $clock]
+  set bound [expr {max($port_arrival_share * $period, $port_arrival_bound)}]
+  set registers {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    # scan_en and scan_mode are held by case analysis in the functional mode,
+    # and the resets are bounded without clock latency
+    if {$name in {cclk rclk scan_en scan_mode crst_n rrst_n}} {
+      continue
+    }
+    foreach pin [port_registers $port] {
+      dict set registers $pin 1
+    }
+  }
+  dict for {corner pins} $sinks {
+    set mean [::clock_arrival::mean $pins]
+    set worst 0.0
+    set count 0
+    dict for {pin time} $pins {
+      if {![dict exists $registers [get_full_name $pin]]} {
+        continue
+      }
+      incr count
+      set off [expr {abs($time - $mean)}]
+      if {$off > $worst} {
+        set worst $off
+      }
+      if {$off > $bound} {
+        incr port_misses
+      }
+    }
+    puts $report [format "%-6s %-6s %6d %10.3f %10.3f %10.3f" $clock $corner $count $mean $worst $bound]
+  }
+}
+close $report
+puts [exec cat $report_dir/cts_port_arrival.rpt]
+
+# slack by corner
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+report_design_area
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $report_dir/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $report_dir/cts_hold_$corner.rpt
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+if {$port_misses > 0} {
+  puts "FLOW-WARN: $port_misses port registers lie beyond the bound from the mean arrival"
+}
+
+save_stage 8_cts
