@@ -6,8 +6,10 @@ The plan was reviewed before design work by working concrete cases through it,
 and then corrected. R1 to R10 are the findings of that review. R11 to R14 come
 from a second reading of the corrected plan. Each of them held for the plan and
 is fixed in the design as the *IF Cable Multiplexer Specification* describes.
-Runs named below are runs of the top-level testbench unless they are placement
-or routing runs or one of the two check scripts.
+A testbench run is named by its test (``+test=workload`` runs the workload
+run). Sign-off runs only the workload run, and the other runs are started by
+name. Placement runs are named as in the run records. The table names each
+cover, not its present result.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +28,11 @@ or routing runs or one of the two check scripts.
      - high
      - An output register loaded in ``fc`` = 6 aligns all four carriers. The
        return latency is 24 cycles and moves only in steps of 8.
-     - workload run (measures both latencies on every carrier and prints
-       ``rx_latency_cycles`` and ``tx_latency_cycles``), bins and resets runs
-       (latency constant), registers run (``RX_LATENCY`` and ``TX_LATENCY``
-       equal the measured values)
+     - workload run (measures both latencies on every carrier before and
+       after a converter reset, checks them against ``RX_LATENCY`` and
+       ``TX_LATENCY``, and prints ``rx_latency_cycles`` and
+       ``tx_latency_cycles``), and every run, which compares the pins with the
+       model at the fixed latency in every cycle
    * - R2
      - The host raises ``reg_req`` while ``crst_n`` is low. The ``rclk`` side
        holds its request high, and a ``cclk`` side that waits for a low request
@@ -38,8 +41,8 @@ or routing runs or one of the two check scripts.
      - After ``crst_n`` the ``cclk`` side starts idle and serves a high request
        as a new one. Only the ``rclk`` side waits for a low acknowledge after
        its own reset. The minimum ``crst_n`` covers three ``rclk`` cycles.
-     - resets run (access raised during ``crst_n``, access in flight when it
-       asserts, minimum length, each cycle of the transfer, exactly one
+     - reset_converter run (access raised during ``crst_n``, access in flight
+       when it asserts, minimum length, each cycle of the transfer, exactly one
        ``reg_ack`` each time)
    * - R3
      - ``rrst_n`` asserts 10 ns after a write was accepted. The ``cclk``
@@ -51,8 +54,9 @@ or routing runs or one of the two check scripts.
        load only while the handshake is idle. Only the request, acknowledge and
        port output flops are reset, so a cut access is performed whole or not
        at all.
-     - resets run (each reset alone in each cycle of a write and of a read,
-       written word and read data checked against the model)
+     - reset_converter and reset_register runs (each reset alone in each
+       cycle of a write and of a read, written word and read data checked
+       against the model), reset_both run
    * - R4
      - With the detectors after the gain, a carrier moved to a bin 9 dB weaker
        raises the alarm, the A1 hold freezes ``g``, the pilot power stays low
@@ -72,7 +76,7 @@ or routing runs or one of the two check scripts.
      - Two freeze nets per carrier, ``freeze_lo_net`` and ``freeze_gs_net``.
        A1 gates only ``freeze_gs_net``.
      - loops run (each freeze alone), A1 equivalence check and A1 bench with
-       ``d`` tracking while the alarm is raised (not run yet)
+       ``d`` tracking while the alarm is raised (not built yet)
    * - R6
      - A block reaches the bin transform four cycles after its first samples,
        so a bin change at a frame boundary uses the old twiddles for one half
@@ -99,8 +103,8 @@ or routing runs or one of the two check scripts.
      - Only the two banks stay in the slot (56%). The transforms move to the
        west end of the northern row channel with a wire stage. TAPS = 5 is
        checked against the western column channel before it is chosen.
-     - placement run (local density of the slot and the channels recorded in
-       the run records)
+     - run place_03 (density of the slot and the channels after global
+       placement)
    * - R9
      - About 108 windows need at least 1,296 spare gates and 216 spare flops,
        against 1,400 spares planned. A 50 um grid puts one column inside a
@@ -109,8 +113,8 @@ or routing runs or one of the two check scripts.
      - Clusters of six gates and one flop every 45 um along each channel's
        centre line and the east strip, a 50 um grid in the open slot, about
        1,800 spares in all.
-     - ``scripts/check_spares.tcl`` on the placed and the final layout, seen
-       to fail once on a bad input
+     - ``scripts/check_spares.tcl`` on the placed layout, seen to fail in run
+       place_02 (two windows short), and on the final layout (not built yet)
    * - R10
      - Three macro rows and two 85 um channels take 1,419.6 um of a core
        1,420 um tall, so the ``clk1`` and ``addr1`` ties of the outer rows on
@@ -118,8 +122,9 @@ or routing runs or one of the two check scripts.
      - medium
      - Strips of 5.19 um clear at the north and south edges, 80 um row
        channels with the halos, and no row narrower than 14 um beside a macro.
-     - ``scripts/check_floorplan.tcl`` (keep-outs, macro orientation, pin
-       access), routing run with no open on any SRAM pin
+     - ``scripts/check_floorplan.tcl`` on the placed layout (keep-outs, macro
+       orientation, port 0 pins facing a channel, port pins), and a routing
+       run with no open on any SRAM pin (not built yet)
    * - R11
      - With the A1 hold, applying the loop update in the dump's own turn,
        gated by the alarm from before the dump, lets the false update of the
@@ -138,7 +143,8 @@ or routing runs or one of the two check scripts.
      - high
      - The bridge never accepts a request in a cycle in which ``reg_ack`` is
        high.
-     - resets run
+     - reset_converter run (a converter reset at each of 40 offsets across
+       two back-to-back writes)
    * - R13
      - The SRAM drives its read data after the falling edge of its clock,
        which leaves half a cycle at the slow corner for a single-cycle read,
@@ -146,9 +152,9 @@ or routing runs or one of the two check scripts.
      - high
      - The SRAM clock is gated to two edges a frame and the read is captured
        two cycles after its request edge, under a multicycle constraint whose
-       premise the wrapper proves with an assertion. Figures through the
+       premise the delay line proves with an assertion. Figures through the
        macro stay estimates.
-     - delay run, with the wrapper's assertion active in every run
+     - delay run, with the delay line's assertions active in every run
    * - R14
      - The A1 clip flag needs bit 31 of the ``cclk`` read-data holding register
        and of the ``reg_rdata`` output register. Synthesis removes both in A0,
@@ -157,5 +163,7 @@ or routing runs or one of the two check scripts.
      - high
      - Both registers are kept, and ``rdata_next[31]``, ``sticky_rd_sel``,
        ``sticky_we`` and ``wdata[31]`` are named nets that synthesis keeps.
-     - netlist check for the kept registers and nets after every synthesis,
-       saturation run (``STICKY`` bit 31 reads 0 while both DAC lanes clip)
+     - synthesis, which keeps every register and reports a kept net missing
+       from the netlist (the report does not stop the build), and the
+       saturation run (``STICKY`` bit 31 read as 0 under full-scale transmit
+       input, though the run does not check that both DAC lanes clip)

@@ -176,7 +176,7 @@ every frame and 0 in every other cycle.
 The ADC and DAC ports carry a new pair in every cycle. ``car_rx<c>_valid`` is 1
 only in the ``car_frame`` cycle, and only for a carrier whose block was enabled
 and whose delay line is not filling. ``car_rx<c>_i`` and ``car_rx<c>_q`` are 0
-whenever the valid is 0. The four return carriers are always driven in the same
+whenever the valid is 0, so all three are 0 outside the ``car_frame`` cycle. The four return carriers are always driven in the same
 cycle. A transmit sample is taken only when its valid is 1 in the ``car_frame``
 cycle, and a transmit carrier whose valid is 0 in that cycle is off for that
 block.
@@ -197,16 +197,20 @@ Protocol
 
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable and holds all four until ``reg_ack``. ``reg_ack`` is 1 for exactly one
-``rclk`` cycle. ``reg_rdata`` is valid in the ``reg_ack`` cycle of a read and
-holds its value until the next ``reg_ack``. Its value after a write has no
-meaning. The host lowers
+``rclk`` cycle. ``reg_rdata`` is loaded from the read-data holding register at
+every ``reg_ack`` and holds its value until the next one. It is valid in the
+``reg_ack`` cycle of a read, and its value after a write acknowledge is not
+specified. The host lowers
 ``reg_req`` in the cycle after ``reg_ack`` and may raise it again for the next
 access in any later cycle. ``reg_addr`` is a word address. Every access is one
 32-bit word.
 
 The bridge accepts a request at a rising edge of ``rclk`` at which ``reg_req``
 is 1, no access is in progress, its synchronized acknowledge is low, and
-``reg_ack`` was not 1 in the cycle that ends at that edge. On acceptance it
+``reg_ack`` was not 1 in the cycle that ends at that edge, so a request is
+never accepted in a cycle in which ``reg_ack`` is high. The acknowledge
+synchronizer resets to 1, so after ``rrst_n`` nothing is accepted until the
+synchronized acknowledge is low. On acceptance it
 loads the address, write-enable and write data into holding registers and
 raises its request. The ``cclk`` side synchronizes the request through two
 flops and performs the access in the next cycle, then raises its acknowledge. A
@@ -275,7 +279,7 @@ Global page
      - ``ID``
      - RO
      - [31:8] 0x49464D, [7:4] TAPS, [3:0] 0
-     - 0x49464D40 (TAPS = 4)
+     - 0x49464D30 (TAPS = 3)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -370,12 +374,12 @@ Carrier ``c`` has its page at 0x100 + 0x40 c (0x100, 0x140, 0x180, 0x1C0).
    * - +0x8
      - ``GAIN``
      - RW
-     - [15:0] ``g`` (Q12), reads the loop state
+     - [15:0] ``g`` (Q12), reads the loop state, stored as written
      - 0x00001000
    * - +0x9
      - ``SLOPE``
      - RW
-     - [15:0] ``k`` (Q14, signed), reads the loop state
+     - [15:0] ``k`` (Q14, signed), reads the loop state, stored as written
      - 0x00000000
    * - +0xA
      - ``LO_LEAKAGE``
@@ -451,26 +455,33 @@ block.
      - sampling point of a block
    * - ``RX_CONFIG.bin``
      - start of the block in the bin transform, ``fc`` = 4 of frame ``m``
-   * - ``freeze_lo``, ``dstep``, ``pilot_len``, ``GAIN_TARGET``, ``gmin``,
-       ``gmax``, ``gstep``, ``kstep``, ``kmax``, ``ALARM_LEVEL``
+   * - ``pilot_len``
+     - once for all four carriers, as carrier 0 of the block enters the return
+       carrier datapath (``fc`` = 6 of frame ``m + 1``)
+   * - ``freeze_lo``, ``dstep``, ``ALARM_LEVEL``
      - the carrier's turn in the return carrier datapath
+   * - ``GAIN_TARGET``, ``gmin``, ``gmax``, ``gstep``, ``kstep``, ``kmax``
+     - the carrier's turn in which a dump's update is applied
    * - ``freeze_gs``
      - the turn in which a pending update is applied
    * - ``GAIN``, ``SLOPE`` (host write)
      - the carrier's turn in the return carrier datapath
    * - ``RX_DELAY``
-     - the block's arrival at the return delay line,
-       ``fc = (5 + c) mod 8``
+     - one cycle before the block reaches the return delay line,
+       ``fc = (4 + c) mod 8``
    * - ``TX_CONFIG.bin``
      - the capture, ``fc`` = 7 of frame ``q``
    * - ``TX_DELAY``
-     - the block's arrival at the transmit delay line, ``fc`` = 0
+     - one cycle before the block reaches the transmit delay line, which is the
+       capture cycle, ``fc`` = 7 of frame ``q``
    * - ``TX_GAIN``, ``TX_TILT``, ``PILOT_LEVEL``
      - the carrier's turn in the transmit carrier datapath
 
-A written ``GAIN`` or ``SLOPE`` value takes effect whether or not the carrier
-is enabled, so a read after the write's ``reg_ack`` returns it unless a loop
-update has been applied since.
+The freeze nets follow ``freeze_lo`` and ``freeze_gs`` one cycle after the
+field. A ``GAIN`` or ``SLOPE`` write lands in its register in any cycle, also
+while the carrier is disabled, and the value is stored as written, without the
+clamp of the loop. A read after the write's ``reg_ack`` returns it unless the
+update of a later dump has been applied since.
 
 Requests that meet
 ==================
@@ -507,8 +518,11 @@ The minimum reset lengths are the specification's, in section *Resets*.
      - The access is performed once or not at all and is never acknowledged.
        A ``reg_req`` still 1 after release is a new access.
    * - access in the first cycle after ``rrst_n`` rises
-     - Accepted at the third ``rclk`` edge after ``rrst_n`` rises, then as in
-       the cycle sequence.
+     - Accepted at the fifth ``rclk`` edge after ``rrst_n`` rises, then as in
+       the cycle sequence. Two edges release the reset synchronizer and two
+       more bring the synchronized acknowledge, which resets to 1, low. An
+       acknowledge still high from an access cut by the reset delays the
+       acceptance further.
    * - both resets together
      - Each has its own effect. No access is accepted before ``rrst_n`` is
        released, and none is performed before ``crst_n`` is released.
@@ -532,14 +546,20 @@ Registers
        all fields of one register come from that cycle. ``PILOT_UPPER`` and
        ``PILOT_LOWER`` are separate reads and can fall on either side of a
        dump.
-   * - host write of ``GAIN`` or ``SLOPE`` and a loop update applied for the
-       same block
-     - The host write wins. The pending update is dropped for both ``g`` and
-       ``k``.
-   * - host write of ``GAIN`` or ``SLOPE`` and a loop update applied for a
-       later block
+   * - host write of ``GAIN`` or ``SLOPE`` while a loop update is pending
+     - The written value stays. A ``GAIN`` write drops only the pending ``g``
+       update and a ``SLOPE`` write only the pending ``k`` update, and the
+       other loop's update is applied as usual.
+   * - host write of ``GAIN`` or ``SLOPE`` and the update of a later dump
      - The loop update replaces the written value. Set ``freeze_gs`` first to
        write ``g`` or ``k`` without a race.
+   * - host write of ``GAIN`` or ``SLOPE`` outside the loop's limits
+     - Stored and read back as written. An applied update is clamped as
+       usual.
+   * - change of ``GAIN_TARGET``, ``LOOP_STEPS``, ``GAIN_LIMITS`` or
+       ``SLOPE_LIMIT`` between a dump and its application
+     - The update uses the values in force for the block in which it is
+       applied.
    * - write of ``freeze_gs`` near the application of an update
      - The value sampled in the application turn decides, within the rule of
        the section *When settings take effect*.
@@ -549,11 +569,12 @@ Registers
      - The field takes ``reg_wdata[9:0]``. A value of 513 to 1023 is stored as
        512 and reads back as 512. Bits 31:10 are ignored.
    * - change of ``pilot_len``
-     - The new window length acts from a block boundary. The first dump after
-       the change covers the samples since the last dump. Its ``PILOT_UPPER``,
-       ``PILOT_LOWER``, alarm and update are exact when that window holds at
-       most ``2^L`` samples and undefined otherwise, so the loops should be
-       frozen across a shortening.
+     - The new window length acts from a block boundary, for all four
+       carriers at once. The first dump after the change covers the samples
+       since the last dump. When that window holds more than ``2^L`` samples,
+       the pilot levels saturate at 12 bits before squaring, so
+       ``PILOT_UPPER``, ``PILOT_LOWER``, the alarm and the update are not
+       exact. The loops should be frozen across a shortening.
 
 Carriers and bins
 -----------------
@@ -574,19 +595,23 @@ Carriers and bins
    * - two transmit carriers on one bin
      - Their ``Z`` add in the inverse transform before the saturation of ``v``.
    * - return bin 0
-     - The block is disabled. The carrier's state holds, no dump and no
-       application happen, and its output is invalid. A pending update waits
-       for the next enabled block.
+     - The block is disabled and the bin transform gives ``z`` = 0. The
+       carrier's bank holds, no dump and no application happen, and its output
+       is invalid. A pending update waits for the next enabled block. Host
+       writes of ``GAIN`` and ``SLOPE`` still land.
    * - return carrier disabled in its dump block
      - No dump in that block. The window runs on to the next dump block in
-       which the carrier is enabled. The results are exact while the sums stay
-       within 27 bits and ``a_u``, ``a_l`` within 12 bits, and undefined
-       otherwise. The loops should be frozen while a carrier is disabled.
+       which the carrier is enabled. The levels ``a_u`` and ``a_l`` saturate
+       at 12 bits, and the results are undefined if a sum leaves 27 bits. The
+       loops should be frozen while a carrier is disabled.
    * - transmit bin 0, or valid 0 at capture
-     - The carrier is off for that block. ``Z`` is 0 and ``ap`` holds.
+     - The carrier is off for that block. ``Z`` is 0 and ``ap`` holds. A
+       sample captured with valid 1 on bin 0 is stored in the delay line and
+       leaves as carrier off.
    * - return bin change
      - The block carries ``changed`` and the delay line fills for ``D``
-       blocks. The loop state carries on across the change.
+       blocks. The loop state carries on across the change. The first block
+       after ``crst_n`` compares its bin with 0.
    * - transmit bin change
      - Samples captured before the change leave on their old bin, and no fill
        happens.
@@ -601,9 +626,10 @@ Delay lines
    * - case
      - outcome
    * - change of ``D``
-     - Taken when a block reaches the delay line. That block and the next
-       ``D - 1`` leave invalid, then the word of the first new block appears.
-       A change to 0 acts at once with no fill.
+     - Taken one cycle before a block reaches the delay line, with the read
+       address. That block and the next ``D - 1`` leave invalid, then the word
+       of the first new block appears. A change to 0 acts at once with no
+       fill.
    * - change of ``D``, or a return bin change, during a fill
      - The fill starts again with the current ``D``.
    * - ``D`` = 512

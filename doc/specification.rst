@@ -24,43 +24,69 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 42 18 22
 
    * - unit
      - function
      - estimate (cells, TAPS = 4)
+     - synthesized (cells, TAPS = 3)
    * - ``rx_analysis``
      - 16-branch polyphase analysis bank, two branches a cycle
      - 7,000
+     - 3,317
    * - ``rx_bin_dft``
      - bin transform for the four programmed bins, accumulated over the frame
      - 3,500
+     - 5,177
    * - ``rx_carrier``
      - one datapath shared by the four return carriers in turn: LO-leakage
        loop, tilt equalizer, gain, pilot detectors, gain and slope loops, alarm
      - 5,500
+     - 14,341
    * - ``tx_carrier``
      - one datapath shared by the four transmit carriers in turn: gain, tilt
        pre-emphasis, pilot insertion
      - 3,000
+     - 4,661
    * - ``tx_bin_idft``
      - inverse transform, two real values a cycle
      - 4,000
+     - 4,583
    * - ``tx_synthesis``
      - 16-branch polyphase synthesis bank, two DAC samples a cycle
      - 7,500
+     - 4,399
    * - ``delay_line``
      - eight instances, each with one SRAM behind ``sram_512x32``
      - 1,000 a direction
+     - 373 to 392 each (1,510 return, 1,557 transmit)
    * - ``reg_bridge``, ``reg_file``
      - register port crossing and register file
      -
+     - 238, 3,234
    * - ``frame_timer``, ``reset_sync``, ``synchronizer``, ``clock_gate``
      - frame counter, reset synchronizers and wrappers
      -
+     - 60 (``frame_timer``), 2 for each ``reset_sync``
+   * - ``ifmux``
+     - top level: converter and carrier port registers, transmit capture
+     -
+     - 770
+   * - total
+     -
+     - about 37,000
+     - 43,851
 
-The units total about 37,000 cells at TAPS = 4, and the spares add about 1,800.
-Each tap adds about 1,600 cells to each bank.
+The estimates total about 37,000 cells at TAPS = 4, and the spares add about
+1,800. Each tap was estimated to add about 1,600 cells to each bank. The
+synthesized counts come from a build that keeps the unit boundaries, and the
+synchronizers and clock gates count in the unit that holds them. The flat
+synthesis counts 43,755 cells at TAPS = 3 and 45,629 at TAPS = 4, so the next
+tap adds about 1,900 cells to the two banks together. Neither value reaches the
+target of about 39,000 placed cells with spares, mainly because the return
+carrier datapath takes about 14,300 cells against the 5,500 estimated. Placed
+with spares and repair buffers, the design has 58,605 cells without taps (run
+place_04).
 
 Notation
 ========
@@ -151,9 +177,9 @@ The twiddles are Q14::
 ``C`` runs 16384, 15137, 11585, 6270, 0, -6270, -11585, -15137, -16384,
 -15137, -11585, -6270, 0, 6270, 11585, 15137, and ``S[n] = C[(n - 4) mod 16]``.
 
-TAPS is a parameter of ``ifmux`` and is 4 at present. Values 3 to 5 are
-allowed. The value is fixed after the first synthesis as the one that comes
-nearest to 39,000 placed cells with spares.
+TAPS is a parameter of ``ifmux``, and values 3 to 5 are allowed. It is 3, the
+default of the top level, because that value comes nearest the size target
+(section *Units*).
 
 Return path
 ===========
@@ -174,7 +200,7 @@ Bin transform
 -------------
 
 Each carrier ``c`` has a bin ``b`` of 1 to 7. Bin 0 disables the carrier for
-that block. For an enabled carrier::
+that block, and the transform then gives ``z`` = 0. For an enabled carrier::
 
    z_re = sat16( rnd( sum_{p=0}^{15} u_p * C[(b p) mod 16], 16 ) )
    z_im = sat16( rnd( sum_{p=0}^{15} u_p * S[(b p) mod 16], 16 ) )
@@ -192,50 +218,70 @@ block starts in the transform, in the cycle in which its pair 0 reaches it
 (``fc`` = 4 of frame ``m``). Every branch of a block uses that one bin, and the
 bin travels with the block through the carrier datapath and the delay line.
 Each block carries a flag ``changed``, set when its bin differs from the bin of
-the carrier's previous block.
+the carrier's previous block. The first block after reset compares its bin
+with 0.
 
 Return carrier datapath
 -----------------------
 
-The carriers share one datapath, one carrier a cycle, in the order 0 to 3.
-Every carrier keeps its own state in its own register bank behind its own clock
-gate.
+The carriers share one datapath, one carrier a cycle, in the order 0 to 3. A
+carrier's turn is the seven cycles in which its block passes the datapath, and
+its state is updated at the end of the turn. Every carrier keeps its state in
+its own register bank behind its own clock gate, except ``g``, ``k`` and the two
+pending flags. These are registers outside the gated bank, so that a host write
+can land in any cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 35 30
+   :widths: 35 25 15 25
 
    * - state
      - format
      - reset
+     - held in
    * - ``d_acc_re``, ``d_acc_im``
      - 26-bit signed
      - 0
+     - bank
    * - ``wp_re``, ``wp_im`` (previous ``w``)
      - 16-bit signed
      - 0
-   * - ``k`` (slope)
-     - 16-bit signed, Q14
-     - 0
-   * - ``g`` (gain)
-     - 16-bit unsigned, Q12
-     - 4096
+     - bank
    * - ``au_re``, ``au_im``, ``al_re``, ``al_im``
      - 27-bit signed
      - 0
-   * - ``alarm``, ``pending``
+     - bank
+   * - ``alarm``
      - 1 bit
      - 0
-   * - ``g_new``, ``k_new``
-     - as ``g`` and ``k``
-     - 0
-   * - ``PILOT_UPPER``, ``PILOT_LOWER`` readback
+     - bank
+   * - ``Pu``, ``Pl`` of the last dump (``PILOT_UPPER``, ``PILOT_LOWER``)
      - 24-bit unsigned
      - 0
+     - bank
+   * - ``g_d``, ``k_d`` (``g`` and ``k`` of the last dump)
+     - as ``g`` and ``k``
+     - 0
+     - bank
+   * - ``k`` (slope)
+     - 16-bit signed, Q14
+     - 0
+     - loop register
+   * - ``g`` (gain)
+     - 16-bit unsigned, Q12
+     - 4096
+     - loop register
+   * - ``pending_g``, ``pending_k``
+     - 1 bit each
+     - 0
+     - loop register
 
 For every block ``m`` in which the carrier is enabled, the steps below run in
 this order. Steps 1 to 3 are the sample path, steps 4 and 5 the detectors and
-the dump, and step 6 the loop update.
+the dump, and step 6 the loop update. The pilot phase ``n = m mod 4``,
+``CONTROL.pilot_len`` and the dump decision are sampled once per block, in the
+cycle in which carrier 0 of the block enters the datapath, and hold for all four
+carriers.
 
 1. LO leakage. ``d = d_acc >>> 10`` per component, and ``w = sat16(z - d)``.
    Unless ``freeze_lo_net`` is set,
@@ -250,9 +296,9 @@ the dump, and step 6 the loop update.
    ``y_im = sat14(rnd(g * e_im, 12))``. If either component saturates, the
    sticky bit ``rx_saturated[c]`` is set.
 
-4. Detectors. With ``n = m mod 4``, the upper detector turns ``e`` by
-   ``(-j)^n`` and the lower one by ``(+j)^n``, and each adds the result to its
-   accumulators (``au`` and ``al``). The upper pilot lies a quarter of the
+4. Detectors. The upper detector turns ``e`` by ``(-j)^n`` and the lower one
+   by ``(+j)^n``, and each adds the result to its accumulators (``au`` and
+   ``al``). The upper pilot lies a quarter of the
    carrier rate above the centre, so the turn brings it to DC.
 
    .. list-table::
@@ -279,30 +325,39 @@ the dump, and step 6 the loop update.
 
 5. Dump. With ``L = 4 + CONTROL.pilot_len`` (4 to 11), a dump happens in the
    block with ``m mod 2^L = 2^L - 1``. It uses the accumulators including this
-   block's sample, and ``g`` and ``k`` are the values used for block ``m``::
+   block's sample::
 
-      a_u   = au >>> (L + 4)                per component, fits 12-bit signed
-      a_l   = al >>> (L + 4)
+      a_u   = sat12(au >>> (L + 4))         per component
+      a_l   = sat12(al >>> (L + 4))
       Pu    = a_u_re^2 + a_u_im^2           24-bit unsigned
       Pl    = a_l_re^2 + a_l_im^2
       Pm    = (Pu + Pl) >> 1
       alarm = (Pm < ALARM_LEVEL)
-      G2    = (g * g) >> 12                 20-bit
+
+   Within a window of ``2^L`` samples the levels ``a_u`` and ``a_l`` fit 12
+   bits, so the saturation acts only on a longer window (``pilot_len`` lowered
+   within a window, or a dump block missed while the carrier was disabled).
+   ``PILOT_UPPER`` takes ``Pu`` and ``PILOT_LOWER`` takes ``Pl``. When ``alarm``
+   rises from 0 to 1 the sticky bit ``alarm_raised[c]`` is set. The dump stores
+   ``Pu`` and ``Pl``, and stores the ``g`` and ``k`` held at the end of the turn
+   as ``g_d`` and ``k_d``. It sets both pending flags and clears the
+   accumulators, so block ``m + 1`` starts a new sum. The alarm is updated in
+   this step, before the update of step 6 is applied.
+
+6. Application. At the carrier's next enabled block (normally ``m + 1``), the
+   update is computed from the stored values, with the ``GAIN_TARGET``,
+   ``LOOP_STEPS``, ``GAIN_LIMITS`` and ``SLOPE_LIMIT`` in force for that block::
+
+      G2    = (g_d * g_d) >> 12             20-bit
       M     = min((G2 * Pm) >> 12, 2^24 - 1)
       err   = GAIN_TARGET - M               signed
-      g_new = clamp(g + (err >>> gstep), gmin, gmax)
-      k_new = clamp(k + ((Pl - Pu) >>> kstep), -kmax, kmax)
+      g_new = clamp(g_d + (err >>> gstep), gmin, gmax)
+      k_new = clamp(k_d + ((Pl - Pu) >>> kstep), -kmax, kmax)
 
-   ``PILOT_UPPER`` takes ``Pu`` and ``PILOT_LOWER`` takes ``Pl``. When ``alarm``
-   rises from 0 to 1 the sticky bit ``alarm_raised[c]`` is set. The dump sets
-   ``pending`` and clears the accumulators, so block ``m + 1`` starts a new
-   sum. The alarm is updated in this step, before the update of step 6 is
-   applied.
-
-6. Application. At the carrier's next enabled block (normally ``m + 1``), if
-   ``pending`` is set, ``g = g_new`` and ``k = k_new`` unless
+   ``Pm`` is formed again from the stored ``Pu`` and ``Pl``. If ``pending_g`` is
+   set, ``g = g_new``, and if ``pending_k`` is set, ``k = k_new``, unless
    ``freeze_gs_net[c]`` is set. The new values are used from the block after
-   that (normally ``m + 2``). ``pending`` is cleared whether or not the update
+   that (normally ``m + 2``). Both flags are cleared whether or not the update
    was applied.
 
 The alarm measures the pilots at ``e``, ahead of the gain, so it never depends
@@ -315,19 +370,26 @@ error. The reference model asserts the
 signs of both loops: a positive ``err`` never lowers ``g`` and ``Pl > Pu``
 never lowers ``k``, except where the clamp acts.
 
-A host write of ``GAIN`` or ``SLOPE`` sets ``g`` or ``k`` from a block boundary
-on. If a loop update is applied at that same boundary, the host write wins and
-the whole pending update is dropped.
+A host write of ``GAIN`` or ``SLOPE`` lands in its register in any cycle, also
+while the carrier is disabled, and the value is stored as written, without the
+clamp of the loop. A block uses the new value when its turn reads the register
+after the write. A ``GAIN`` write drops only the pending ``g`` update and a
+``SLOPE`` write only the pending ``k`` update, and the other loop's update is
+applied as usual. A write that lands before the last cycle of a dump block's
+turn becomes the ``g_d`` or ``k_d`` of that dump.
 
-A block with bin 0 leaves every state of the carrier unchanged (its clock gate
-is off). It has no dump and no application, and its output is invalid. The
-window and the block count ``m`` continue regardless, so the block count used
-by steps 4 and 5 is the global block index.
+A block with bin 0 leaves the carrier's bank unchanged (its clock gate is off).
+It has no dump and no application, and its output is invalid. The window and
+the block count ``m`` continue regardless, so the block count used by steps 4
+and 5 is the global block index.
 
 Freeze nets
 -----------
 
 Each carrier has two freeze nets. They are named nets that synthesis keeps.
+Each is driven by a register of its own, which follows its ``RX_CONFIG`` field
+one cycle later and resets to 1, as the field does. The register keeps each
+freeze net a net of its own in the flat netlist, where A1 makes its change.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +401,12 @@ Each carrier has two freeze nets. They are named nets that synthesis keeps.
      - A1
    * - ``freeze_lo_net[c]``
      - step 1 update of ``d_acc``
-     - ``RX_CONFIG.freeze_lo``
-     - ``RX_CONFIG.freeze_lo``
+     - ``RX_CONFIG.freeze_lo``, one cycle later
+     - as A0
    * - ``freeze_gs_net[c]``
      - step 6 application
-     - ``RX_CONFIG.freeze_gs``
-     - ``RX_CONFIG.freeze_gs | rx_alarm[c]``
+     - ``RX_CONFIG.freeze_gs``, one cycle later
+     - the A0 value ``| rx_alarm[c]``
 
 ``freeze_gs_net`` is sampled in exactly the turn in which the update is
 applied, one carrier turn after the dump that computed it. Neither net stops the
@@ -358,7 +420,7 @@ Carrier ``c`` of block ``m`` leaves the datapath with ``valid = (bin != 0)``,
 ``i = y_re`` and ``q = y_im``, and with ``i = q = 0`` when ``valid`` is 0. It
 then passes its return delay line and is driven on ``car_rx<c>_valid``,
 ``car_rx<c>_i`` and ``car_rx<c>_q``, all four carriers in the ``car_frame``
-cycle.
+cycle (``fc`` = 7). In every other cycle all three are 0.
 
 Transmit path
 =============
@@ -371,7 +433,9 @@ the carrier's bin ``TX_CONFIG.bin[c]``, its valid and its sample. The word is
 all zero when the valid is 0. A valid in any other frame cycle is dropped and
 sets the sticky bit ``tx_frame_error[c]``. The word passes the carrier's
 transmit delay line. The carrier is on for output block ``q`` when the delayed
-word has ``valid`` = 1 and a nonzero bin. Because the bin travels in the word,
+word has ``valid`` = 1 and a nonzero bin. A word captured with valid 1 while
+``TX_CONFIG.bin[c]`` is 0 is stored like any other and leaves as carrier off.
+Because the bin travels in the word,
 a bin or enable change applies from the first sample captured after it, and
 samples already in the delay line leave on the bin they were captured with.
 
@@ -450,8 +514,9 @@ fixed frame slot, in its own SRAM.
 
 The delay ``D`` runs from 0 to 512. The output for block ``m`` is the word of
 block ``m - D``. ``D`` = 0 takes a bypass of the same pipeline depth, so the
-delay adds exactly ``8 D`` cycles. A new ``D`` is taken when a block reaches the
-delay line, and that block is the first written under it.
+delay adds exactly ``8 D`` cycles. ``D`` is sampled together with the read
+address, one cycle before the block's word reaches the delay line, and that
+block is the first written under a new ``D``.
 
 Fill rule. The output is invalid (word 0) until ``D`` new words have been
 written after any of these events:
@@ -488,7 +553,7 @@ write-request cycle, so the macro sees exactly two rising edges a frame at any
    * - edge ``t + 1``
      - macro latches the read
    * - cycle ``t + 1``
-     - clock enable low (checked by an assertion in the wrapper)
+     - clock enable low (checked by an assertion of the delay line)
    * - cycle ``t + 2``
      - write request: ``csb0`` = 0, ``web0`` = 0, ``addr0 = wp``,
        ``wmask0`` = 1111, ``din0`` = word
@@ -496,13 +561,15 @@ write-request cycle, so the macro sees exactly two rising edges a frame at any
      - read data captured into the output register, macro latches the write,
        ``wp`` increments
 
-The macro drives its read data after the falling edge of its clock, which leaves
-half a cycle at the slow corner for a single-cycle read, and its Liberty view is
-typical only. The read is therefore captured two cycles after the request edge,
-under a multicycle constraint (setup 2, hold 1) whose premise, no macro clock
-edge at ``t + 2``, is the wrapper's assertion. ``D`` = 512 reads the address
-about to be written, which works because the read comes first. Every timing
-figure through the macro is an estimate that rests on its typical-only view.
+The macro drives its read data after the falling edge of its clock, which
+leaves half a cycle at the slow corner for a single-cycle read, and its Liberty
+view is typical only. The read is therefore captured two cycles after the
+request edge, under a multicycle constraint (setup 2, hold 1) whose premise, no
+macro clock edge at ``t + 2``, is the delay line's assertion. The read address
+and ``D`` are loaded at the edge that starts cycle ``t``, from the values of
+cycle ``t - 1``. ``D`` = 512 reads the address about to be written, which works
+because the read comes first. Every timing figure through the macro is an
+estimate that rests on its typical-only view.
 
 The return line of carrier ``c`` takes its word at ``fc = (5 + c) mod 8`` and
 the transmit lines at ``fc`` = 0. Each presents its output three cycles after
@@ -613,9 +680,11 @@ asserted alone, and both clocks run during a reset.
      - 120 ns
    * - ``rrst_n``
      - The bridge's ``rclk`` side is reset: ``reg_ack`` and ``reg_rdata`` are
-       0 and no request is accepted. The register file and both datapaths run
-       on unchanged. The address, write-enable and write-data holding
-       registers are not reset.
+       0 and no request is accepted. The acknowledge synchronizer resets to 1,
+       so after release the bridge accepts nothing until the synchronized
+       acknowledge is low. The register file and both datapaths run on
+       unchanged. The address, write-enable and write-data holding registers
+       are not reset.
      - 120 ns
 
 Both minimum lengths are three ``rclk`` cycles. For ``crst_n`` this covers the
@@ -701,10 +770,13 @@ these nets by name:
      - register file, input of bit 31 of the ``cclk`` read-data holding
        register
 
-Bit 31 of the ``cclk`` read-data holding register and bit 31 of the
-``reg_rdata`` output register exist in A0, although A0 always loads 0 into
-them. Without them the clip flag would need three flops, where A1 may use one.
-The netlist is checked for these registers and nets after every synthesis.
+In A0, ``STICKY`` bit 31 reads 0 and ignores writes. Bit 31 of the ``cclk``
+read-data holding register and bit 31 of the ``reg_rdata`` output register
+exist in A0 and are kept. They carry bit 31 of every read, which ``SCRATCH``,
+``GAIN_LIMITS`` and ``LO_LEAKAGE`` use, so the clip flag needs only its own
+flop. Synthesis keeps every register under its RTL name and reports any of the
+nets above that is missing from the netlist, although the report does not stop
+the build.
 
 Spares
 ------
@@ -734,14 +806,14 @@ Outline
 
 Utilization is the standard-cell area (logic, spares, taps, clock and repair
 buffers, without fill or decap) over the core area outside the macro
-footprints. The sizes below derive the outline from the cell estimate.
+footprints. The plan derived the outline from the cell estimate.
 
-.. list-table::
+.. list-table:: Plan
    :header-rows: 1
    :widths: 55 45
 
    * - quantity
-     - value
+     - estimate
    * - standard-cell area (estimate, TAPS = 4, spares included)
      - 440,000 um2
    * - area outside macros at 46%
@@ -757,96 +829,225 @@ footprints. The sizes below derive the outline from the cell estimate.
    * - area outside macros
      - 955,600 um2, 46.0%
 
+The floorplan of the flow sizes the core from the measured cell area of the
+synthesized netlist instead. It adds the extra area of the scan flops and an
+allowance of about 10.6% for repair buffers, which is the growth that
+timing-driven placement showed, and estimates the spares and taps from the
+outline they depend on. It then solves for a 1.6:1 die at 46% and rounds the
+die up to whole rows and sites.
+
+.. list-table:: As built (run place_04, TAPS = 3)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - quantity
+     - value
+   * - synthesized standard-cell area
+     - 481,596 um2
+   * - scan flops, extra area
+     - 51,767 um2
+   * - repair allowance, 10.6% of the two above
+     - 56,536 um2
+   * - spares, estimated
+     - 40,107 um2
+   * - taps
+     - 1.6% of the row area
+   * - area outside macros needed at 46%, taps included
+     - 1,420,300 um2
+   * - die, 1.6:1, whole rows and sites
+     - 2,449.96 x 1,531.36 um (1.600:1)
+   * - core, die less 5.52 um at the sides and 5.44 um at top and bottom
+     - 2,438.92 x 1,520.48 um
+   * - area outside macros
+     - 1,432,021 um2
+   * - placed standard-cell area
+     - 648,667 um2, 45.3%
+
 The long side runs west to east along the data flow.
 
 Macro rows and channels
 -----------------------
 
 The macros stand in three rows of three with the north-west position left open.
-They block met1 to met4 entirely, so every signal runs in the channels.
+They block met1 to met4 entirely, so every signal runs in the channels. Channel
+widths include the 10 um halo on each side.
 
 .. list-table:: North to south
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - item
-     - size (um)
-     - sum (um)
+     - plan (um)
+     - plan sum
+     - as built (um)
+     - as-built sum
    * - north strip, clear of cells
      - 5.19
      - 5.19
+     - 7.12
+     - 7.12
    * - north macro row
      - 416.54
      - 421.73
-   * - northern row channel, halos included
+     - 416.54
+     - 423.66
+   * - northern row channel
      - 80.00
      - 501.73
+     - 128.56
+     - 552.22
    * - middle macro row
      - 416.54
      - 918.27
-   * - southern row channel, halos included
+     - 416.54
+     - 968.76
+   * - southern row channel
      - 80.00
      - 998.27
+     - 128.56
+     - 1,097.32
    * - south macro row
      - 416.54
      - 1,414.81
+     - 416.54
+     - 1,513.86
    * - south strip, clear of cells
      - 5.19
      - 1,420.00
+     - 6.62
+     - 1,520.48
 
 .. list-table:: West to east
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - item
-     - size (um)
-     - sum (um)
+     - plan (um)
+     - plan sum
+     - as built (um)
+     - as-built sum
    * - west strip (part of the open slot in the north row)
      - 26.70
      - 26.70
+     - 0
+     - 0
    * - west macro column
      - 683.10
      - 709.80
-   * - western column channel, halos included
+     - 683.10
+     - 683.10
+   * - western column channel
      - 70.00
      - 779.80
+     - 164.68
+     - 847.78
    * - middle macro column
      - 683.10
      - 1,462.90
-   * - eastern column channel, halos included
+     - 683.10
+     - 1,530.88
+   * - eastern column channel
      - 70.00
      - 1,532.90
+     - 165.14
+     - 1,696.02
    * - east macro column
      - 683.10
      - 2,216.00
+     - 683.10
+     - 2,379.12
    * - east strip, carrier port registers
      - 60.00
      - 2,276.00
+     - 59.80
+     - 2,438.92
+
+The channels are wider than planned because the synthesized cell area exceeds
+the estimate. The floorplan stands the west column flush with the core's west
+edge and the east column 60 um from the east edge, snapped to the 0.46 um site
+grid (59.80 um). It splits the 329.82 um left between the columns evenly
+(164.91 um each) and snaps the middle column to the site grid, which gives
+column channels of 164.68 and 165.14 um. Each macro row is placed with its top
+edge 0.8 um above a multiple of the 6.9 um routing grid cell, because SRAM pins
+at other offsets overflowed in routing. This sets both row channels at
+128.56 um and the strips at 7.12 um (north) and 6.62 um (south).
 
 The north and south strips carry the port 1 ties of the outer rows that sit on
-the macros' top edges (``clk1`` and ``addr1[1:0]``). They are 5.19 um wide,
-too narrow for a standard-cell row, so they are kept clear of cells. No row
-narrower than 14 um is left beside a macro, because such rows get no tap cells.
-The west strip is 26.7 um.
+the macros' top edges (``clk1`` and ``addr1[1:0]``). They are too narrow for a
+standard-cell row and lie within the macro halos, so they are kept clear of
+cells. No row narrower than 14 um is left beside a macro, because such rows get
+no tap cells. The plan's west strip of 26.7 um is not built.
 
-Every macro has a halo on all sides for its ties and ring, and is oriented so
-that its port 0 pins (``clk0``, ``csb0``, ``web0``, ``addr0`` on one side and
-``din0``, ``dout0``, ``wmask0`` on the adjacent side) face a channel. The north
-row keeps its port 0 side toward the northern row channel and the south row is
-mirrored to face the southern row channel. The return delay lines take the four
-macros nearest the north-east corner (north middle, north east, middle east,
-south east) and the transmit delay lines the four nearest the south-west (middle
-west, middle middle, south west, south middle).
+Every macro has a halo on all sides for its ties and ring. In R0 the port 0
+pins lie on the macro's south edge and west edge (``clk0``, ``csb0``, ``web0``,
+``addr0`` on one side and ``din0``, ``dout0``, ``wmask0`` on the other), and
+each macro is oriented so that they face a channel or the open slot. The return
+delay lines take the four macros nearest the north-east corner and the transmit
+delay lines the four nearest the south-west. The centre macro is as near the
+south-west corner as the north-east one, so it goes to transmit and the
+south-east macro to return. Corners below are in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 20 32
+
+   * - macro
+     - position
+     - orientation
+     - lower left (um)
+     - port 0 pins face
+   * - ``g_rx_delay[0]``
+     - north east
+     - R0
+     - 1,701.54, 1,102.26
+     - northern row channel, eastern column channel
+   * - ``g_rx_delay[1]``
+     - north middle
+     - R0
+     - 853.30, 1,102.26
+     - northern row channel, open slot
+   * - ``g_rx_delay[2]``
+     - middle east
+     - MX
+     - 1,701.54, 557.16
+     - northern row channel, eastern column channel
+   * - ``g_rx_delay[3]``
+     - south east
+     - MX
+     - 1,701.54, 12.06
+     - southern row channel, eastern column channel
+   * - ``g_tx_delay[0]``
+     - south middle
+     - MX
+     - 853.30, 12.06
+     - southern row channel, western column channel
+   * - ``g_tx_delay[1]``
+     - south west
+     - R180
+     - 5.52, 12.06
+     - southern row channel, western column channel
+   * - ``g_tx_delay[2]``
+     - middle middle
+     - R0
+     - 853.30, 557.16
+     - southern row channel, western column channel
+   * - ``g_tx_delay[3]``
+     - middle west
+     - MY
+     - 5.52, 557.16
+     - southern row channel, western column channel
 
 Placement regions
 -----------------
 
-The open slot (709.8 x 416.54 um, about 295,700 um2) lies beside the converter
-pins on the west edge and the register and scan pins on the north edge. It
-holds the two polyphase banks, which carry the full-rate data. At 14,500 cells
-of about 11.5 um2 they need about 167,000 um2, 56% of the slot. At TAPS = 5 they
-need about 204,000 um2 (69%) and spill into the north end of the western column
-channel, which must be checked before that value is chosen.
+The open slot (709.8 x 416.54 um in the plan, about 295,700 um2) lies beside
+the converter pins on the west edge and the register and scan pins on the north
+edge. It holds the two polyphase banks, which carry the full-rate data. At
+14,500 cells of about 11.5 um2 they need about 167,000 um2, 56% of the slot. At
+TAPS = 5 they need about 204,000 um2 (69%) and spill into the north end of the
+western column channel, which must be checked before that value is chosen. As
+built, the slot is the open macro position itself (683.1 x 416.54 um, about
+284,500 um2), because the west column stands flush with the core edge.
 
 The bin transform and the inverse transform sit at the west end of the
 northern row channel, with a wire stage for the two branch values a cycle that
@@ -861,27 +1062,35 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 15 25
+   :widths: 10 28 8 20 34
 
    * - edge
      - ports
      - pins
-     - length used
+     - length used (plan)
+     - allowed and used (as built)
    * - west
      - ``cclk``, ADC and DAC data
      - 49
      - open slot, 416.5 um
+     - 546.8 um from the top of the middle macro row to the north strip,
+       501.8 um used
    * - north
      - register port, ``rclk``, ``rrst_n``, ``crst_n``, scan
      - 98
      - open slot, 709.8 um
+     - 837.8 um from the west core edge to the halo of the north middle
+       macro, 749.8 um used
    * - east
      - carrier ports and ``car_frame``
      - 233
      - full edge, 1,420 um
+     - 1,509.6 um from strip to strip, 741.2 um used (383.9 to 1,125.1 um
+       from the south die edge)
 
-The east edge carries a pin every 6.1 um on average, so its port registers
-stand in the east strip directly under the pins.
+The plan spreads the east pins at one every 6.1 um on average, so that the port
+registers stand in the east strip directly under them. As built, pin placement
+packs them at one every 3.2 um.
 
 Power grid
 ----------
@@ -903,10 +1112,11 @@ therefore needs 0.25 um of met5 width per net within 18 mV. Each SRAM is taken
 at 1.5 mW (an estimate, since its view is typical only), so the eight draw 12 mW
 and need 3.0 um, two straps of the minimum 1.6 um width. The standard-cell power
 is taken from the activity of the testbench's workload run, and the strap pitch
-gives at least 0.25 um per net for each mW of the total.
+gives at least 0.25 um per net for each mW of the total. The as-built straps are
+about 2,450 um long, which raises the figure to 0.27 um per mW.
 
 Status
 ======
 
-The RTL is not frozen yet. TAPS stays at 4 until the first synthesis of the
-whole block.
+The RTL is not frozen. TAPS is 3. The design is placed (run place_04), and
+routing and sign-off are open.
