@@ -1,0 +1,59 @@
+CHECKS := $(BUILD)/checks
+CHECK_DEF ?= $(FLOW_RESULTS)/final.def
+CHECK_SCAN_REPORT ?= $(FLOW_RESULTS)/reports/scan_chains.rpt
+CHECK_LAYOUT := $(CHECKS)/layout.def
+CHECK_CHAINS := $(CHECKS)/scan_chains.rpt
+CHECK_NETLIST := $(CHECKS)/netlist.v
+CHECK_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_MODEL)
+
+.PHONY: own-checks check-scan check-xprop check-port-clocks check-figures
+
+own-checks: check-scan check-xprop check-port-clocks check-figures
+
+# layout copies
+# The flow may rewrite its results while a check runs, so the DEF and the chain report are copied together, and
+# only when their content changed. Neither is a prerequisite, because make would then run the flow's stages.
+$(CHECK_LAYOUT): FORCE
+	@mkdir -p $(@D)
+	@for file in $(CHECK_DEF) $(CHECK_SCAN_REPORT); do \
+	  test -s $$file || { echo "check: no $$file, the layout must be built first"; exit 1; }; \
+	done
+	@cmp -s $(CHECK_SCAN_REPORT) $(CHECK_CHAINS) || cp $(CHECK_SCAN_REPORT) $(CHECK_CHAINS)
+	@cmp -s $(CHECK_DEF) $@ || { cp $(CHECK_DEF) $@.part && mv $@.part $@ && echo "check: copied $(CHECK_DEF)"; }
+
+$(CHECK_CHAINS): $(CHECK_LAYOUT) ;
+
+# netlist without fill, tap and decap cells
+# These cells have no timing view, so write_verilog can't leave them out, and their one-line instances are
+# dropped from its output instead.
+$(CHECK_NETLIST): $(CHECK_LAYOUT) $(SRAM_LEF)
+	printf '%s\n' 'source flow/settings.tcl' 'read_design_views' 'read_def $<' 'write_verilog $(CHECKS)/layout.v' \
+	  > $(CHECKS)/netlist.tcl
+	$(PNR) $(CHECKS)/netlist.tcl > $(CHECKS)/netlist.log 2>&1 || { tail -20 $(CHECKS)/netlist.log; exit 1; }
+	grep -v -E '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_[0-9]+ [^ ]+ \(\);$$' $(CHECKS)/layout.v > $@
+	@grep -q '^module $(TOP) ' $@ || { echo "check: $@ holds no module $(TOP)"; rm -f $@; exit 1; }
+
+# scan shift through every chain, on each clock alone and on both
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --bench tests/scan_shift_tb.sv $(addprefix --model ,$(CHECK_MODELS)) --work $(CHECKS)/scan
+
+# no unknown output after both resets, from an unknown start
+check-xprop: $(CHECK_NETLIST)
+	python3 scripts/check_xprop.py --sim '$(SIM)' --netlist $(CHECK_NETLIST) --bench tests/xprop_tb.sv \
+	  $(addprefix --model ,$(CHECK_MODELS)) --work $(CHECKS)/xprop
+
+# clock insertion delay and skew at the registers of each port group, slow and fast corners
+check-port-clocks: $(CHECK_LAYOUT) $(SRAM_LEF)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_REPORT=$(CHECKS)/port_clocks.rpt CHECK_WORK=$(CHECKS)/port_clocks \
+	  timeout 3600 openroad -threads 4 -no_splash -exit scripts/check_port_clocks.tcl > $(CHECKS)/port_clocks.log 2>&1 \
+	  || { tail -20 $(CHECKS)/port_clocks.log; echo "check: port clocks failed, see $(CHECKS)/port_clocks.log"; exit 1; }
+	@grep -q '^PORT CLOCKS PASS' $(CHECKS)/port_clocks.log \
+	  || { tail -20 $(CHECKS)/port_clocks.log; echo "check: port clocks ended early, see $(CHECKS)/port_clocks.log"; exit 1; }
+	@sed -n '/^group /,$$p' $(CHECKS)/port_clocks.log
+
+# bench figures against the specification's throughput and latency constants
+CHECK_FIGURES_LOG ?= $(BENCH)/test=workload.log
+
+check-figures:
+	python3 scripts/check_figures.py '$(CHECK_FIGURES_LOG)'
