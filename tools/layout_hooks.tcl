@@ -1,0 +1,30 @@
+# the layout stages call these for steps that have no command of OpenROAD's own
+
+proc layout_use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc layout_trial_begin {} {
+  begin_trial
+}
+
+proc layout_trial_end {keep} {
+  end_trial [expr {$keep ? "-keep" : "-undo"}]
+}
+
+proc layout_balance_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
+
+# rounds that lose are taken back by the command itself
+proc layout_repair_routed {setup_margin hold_margin rules route_args} {
+  repair_routed_timing \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args $route_args
+}
+
+proc layout_check_wiring {} {
+  check_wiring
+}
