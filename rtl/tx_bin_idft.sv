@@ -18,6 +18,7 @@ module tx_bin_idft (
   localparam int CODE_WIDTH = MAGNITUDES + 1;
   localparam int OPERAND_WIDTH = 17;
   localparam int SHIFT = 16;
+  localparam int POSITIONS = 16;
   localparam logic signed [OPERAND_WIDTH-1:0] ZERO = '0;
 
   // twiddle magnitudes 16384, 15137, 11585 and 6270
@@ -98,6 +99,83 @@ module tx_bin_idft (
     return largest;
   endfunction
 
+  // canonical signed digit of a magnitude at one bit position, +1, -1 or 0
+  function automatic int signed_digit(int value, int position);
+    int rest;
+    int digit;
+    rest = value;
+    digit = 0;
+    for (int index = 0; index <= position; index++) begin
+      if (rest % 2 == 0)
+        digit = 0;
+      else
+        digit = 2 - rest % 4;
+      rest = (rest - digit) / 2;
+    end
+    return digit;
+  endfunction
+
+  function automatic int product_terms();
+    int count;
+    count = 0;
+    for (int magnitude = 0; magnitude < MAGNITUDES; magnitude++)
+      for (int position = 0; position < POSITIONS; position++)
+        if (signed_digit(MAGNITUDE[magnitude], position) != 0)
+          count++;
+    return count;
+  endfunction
+
+  function automatic int negative_terms();
+    int count;
+    count = 0;
+    for (int magnitude = 0; magnitude < MAGNITUDES; magnitude++)
+      for (int position = 0; position < POSITIONS; position++)
+        if (signed_digit(MAGNITUDE[magnitude], position) < 0)
+          count++;
+    return count;
+  endfunction
+
+  // term placement, coded as (magnitude * POSITIONS + position) * 2 + negative
+  function automatic int term_place(int term);
+    int count;
+    int place;
+    count = 0;
+    place = 0;
+    for (int magnitude = 0; magnitude < MAGNITUDES; magnitude++)
+      for (int position = 0; position < POSITIONS; position++)
+        if (signed_digit(MAGNITUDE[magnitude], position) != 0) begin
+          if (count == term)
+            place = (magnitude * POSITIONS + position) * 2 + int'(signed_digit(MAGNITUDE[magnitude], position) < 0);
+          count++;
+        end
+    return place;
+  endfunction
+
+  // rows entering each level of the 3:2 compressor tree
+  function automatic int row_count(int level);
+    int count;
+    count = product_terms() + 1;
+    for (int index = 0; index < level; index++)
+      count = 2 * (count / 3) + count % 3;
+    return count;
+  endfunction
+
+  function automatic int row_offset(int level);
+    int offset;
+    offset = 0;
+    for (int index = 0; index < level; index++)
+      offset += row_count(index);
+    return offset;
+  endfunction
+
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (row_count(level) > 2)
+      level++;
+    return level;
+  endfunction
+
   localparam logic [8*16*PARTS*CODE_WIDTH-1:0] TWIDDLES = twiddle_table();
   localparam longint ROUNDING = longint'(1) <<< (SHIFT - 1);
 
@@ -105,17 +183,19 @@ module tx_bin_idft (
   localparam int TOTAL_WIDTH = signed_width(longint'(CARRIERS) * 32768 * largest_gain() + ROUNDING);
   localparam int SCALED_WIDTH = TOTAL_WIDTH - SHIFT;
 
-  // pair counter, free running with the frame
-  logic [2:0] work_pair;
+  // Each negated term is added as its complement, and the missing ones join the rounding constant.
+  localparam int PRODUCT_TERMS = product_terms();
+  localparam longint CONSTANT = ROUNDING + longint'(negative_terms());
+  localparam int LEVELS = tree_levels();
+  localparam int ROWS = row_offset(LEVELS) + 2;
 
+  // pair counter, free running with the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pair_out <= '0;
     else
       pair_out <= pair_out + 3'd1;
   end
-
-  assign work_pair = pair_out + 3'd3;
 
   // carrier collection
   // Carriers 0 and 1 wait in the collection registers. Carrier 2 arrives in the cycle of the
@@ -183,15 +263,23 @@ module tx_bin_idft (
     source_bin[3] = start ? Z_bin : work_bin[3];
   end
 
-  // carrier 3 must arrive in the cycle of pair 0
-  always_ff @(posedge clk)
-    if (start)
-      assert (work_pair == 3'd0);
-
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_path
+    logic [2:0]            pair_count;
+    logic [2:0]            work_pair;
     logic [3:0]            sample;
     logic [CODE_WIDTH-1:0] real_code [CARRIERS];
     logic [CODE_WIDTH-1:0] imaginary_code [CARRIERS];
+
+    // lane copy of the pair counter
+    // Every lane counts its own copy to keep the twiddle select local, so the copies must not be merged.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pair_count <= '0;
+      else
+        pair_count <= pair_count + 3'd1;
+    end
+
+    assign work_pair = pair_count + 3'd3;
 
     assign sample = {work_pair, 1'(lane)};
 
@@ -249,29 +337,70 @@ module tx_bin_idft (
       end
     end
 
-    // stage 2: weight the magnitude sums in two halves
-    logic signed [TOTAL_WIDTH-1:0] partial_outer;
-    logic signed [TOTAL_WIDTH-1:0] partial_inner;
+    // stage 2: signed-digit terms of the weighted sum
+    logic [TOTAL_WIDTH-1:0] row [ROWS];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        partial_outer <= '0;
-        partial_inner <= '0;
-      end else begin
-        partial_outer <= TOTAL_WIDTH'(magnitude_path[0].sum) * TOTAL_WIDTH'(MAGNITUDE[0]) + TOTAL_WIDTH'(magnitude_path[1].sum) * TOTAL_WIDTH'(MAGNITUDE[1]) + TOTAL_WIDTH'(ROUNDING);
-        partial_inner <= TOTAL_WIDTH'(magnitude_path[2].sum) * TOTAL_WIDTH'(MAGNITUDE[2]) + TOTAL_WIDTH'(magnitude_path[3].sum) * TOTAL_WIDTH'(MAGNITUDE[3]);
+    for (genvar term = 0; term < PRODUCT_TERMS; term++) begin : product_term
+      localparam int PLACE = term_place(term);
+      localparam int SOURCE = PLACE / (2 * POSITIONS);
+      localparam int POSITION = (PLACE / 2) % POSITIONS;
+      localparam bit NEGATIVE = PLACE % 2 == 1;
+
+      logic [TOTAL_WIDTH-1:0] shifted;
+
+      assign shifted = TOTAL_WIDTH'(magnitude_path[SOURCE].sum) << POSITION;
+      assign row[term] = NEGATIVE ? ~shifted : shifted;
+    end
+
+    assign row[PRODUCT_TERMS] = TOTAL_WIDTH'(CONSTANT);
+
+    // stage 2: 3:2 compressor tree
+    for (genvar level = 0; level < LEVELS; level++) begin : reduce_level
+      localparam int FIRST = row_offset(level);
+      localparam int COUNT = row_count(level);
+      localparam int NEXT = row_offset(level + 1);
+      localparam int GROUPS = COUNT / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : compress
+        logic [TOTAL_WIDTH-1:0] first;
+        logic [TOTAL_WIDTH-1:0] second;
+        logic [TOTAL_WIDTH-1:0] third;
+
+        assign first = row[FIRST + 3 * group];
+        assign second = row[FIRST + 3 * group + 1];
+        assign third = row[FIRST + 3 * group + 2];
+        assign row[NEXT + 2 * group] = first ^ second ^ third;
+        assign row[NEXT + 2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+
+      for (genvar rest = 3 * GROUPS; rest < COUNT; rest++) begin : pass
+        assign row[NEXT + 2 * GROUPS + rest - 3 * GROUPS] = row[FIRST + rest];
       end
     end
 
-    // stage 3: add, scale, saturate
-    logic signed [TOTAL_WIDTH-1:0]  total;
+    // stage 2: keep the upper halves and the carry out of the lower half
+    // The lower half is dropped by the scaling, so only its carry is registered.
+    logic [SCALED_WIDTH-1:0] upper_sum;
+    logic [SCALED_WIDTH-1:0] upper_carry;
+    logic                    lower_carry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_sum <= '0;
+        upper_carry <= '0;
+        lower_carry <= 1'b0;
+      end else begin
+        upper_sum <= row[ROWS - 2][TOTAL_WIDTH-1:SHIFT];
+        upper_carry <= row[ROWS - 1][TOTAL_WIDTH-1:SHIFT];
+        lower_carry <= 1'(((SHIFT + 1)'(row[ROWS - 2][SHIFT-1:0]) + (SHIFT + 1)'(row[ROWS - 1][SHIFT-1:0])) >> SHIFT);
+      end
+    end
+
+    // stage 3: add, saturate
     logic signed [SCALED_WIDTH-1:0] scaled;
     logic signed [15:0]             value;
 
-    always_comb begin
-      total = partial_outer + partial_inner;
-      scaled = SCALED_WIDTH'(total >>> SHIFT);
-    end
+    assign scaled = upper_sum + upper_carry + SCALED_WIDTH'(lower_carry);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -284,6 +413,11 @@ module tx_bin_idft (
         value <= 16'(scaled);
     end
   end
+
+  // carrier 3 must arrive in the cycle of pair 0
+  always_ff @(posedge clk)
+    if (start)
+      assert (lane_path[0].work_pair == 3'd0);
 
   assign v0 = lane_path[0].value;
   assign v1 = lane_path[1].value;
