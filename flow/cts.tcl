@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] settings.tcl]
 read_corner_views
 read_db $results/7_place_detail.odb
 read_timing_setup
-set_extraction_rules_file $extraction_rules_slow
 set_thread_count $threads
 
 set block [ord::get_db_block]
@@ -38,7 +37,6 @@ detailed_placement
 # constraints behind the tree: propagated clocks, ports at the mean arrival
 set ::clock_tree_built 1
 read_timing_setup
-set_extraction_rules_file $extraction_rules_slow
 estimate_parasitics -placement
 
 report_clock_skew -digits 3
@@ -49,7 +47,7 @@ report_clock_latency -digits 3
 # The repeaters are taken out and a tree is built by place, so that every scan
 # flop and clock gate sees the enable through the same few levels.
 proc is_repeater {inst} {
-  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 proc output_iterm {inst} {

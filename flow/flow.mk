@@ -5,7 +5,7 @@ FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
-flow_settings := flow/settings.tcl
+flow_settings := flow/settings.tcl tools/layout_hooks.tcl
 flow_views := $(SRAM_LEF) $(SRAM_FLOW_LIB)
 flow_run = taskset -c $(FLOW_CPUS) $(PNR)
 

@@ -25,6 +25,68 @@ foreach box $place_soft_blockages {
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/HI
 
+# unit regions
+# A unit's registers and the logic in their input cones, as far back as the
+# next register, form the group. Repair buffers join no group and stay free.
+proc input_cone {pattern} {
+  set cells [dict create]
+  set pending {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      dict set cells [$inst getName] $inst
+      lappend pending $inst
+    }
+  }
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {![$iterm isInputSignal] || [$mterm getName] in {CLK SCE SCD RESET_B SET_B}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]
+            || [dict exists $cells [$source getName]]} {
+          continue
+        }
+        dict set cells [$source getName] $source
+        lappend pending $source
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+lassign [macro_grid_edges] columns rows
+set core [$block getCoreArea]
+set region_x0 [expr {[$core xMin] / double($dbu)}]
+set region_x1 [expr {[lindex $columns 1 0] - $fp_macro_halo}]
+set region_y0 [expr {[lindex $rows 1 1] + $fp_macro_halo}]
+foreach {pattern depth} $place_unit_regions {
+  set name [string map {. "" * "" \[ "" \] ""} $pattern]
+  set region_y1 [expr {[lindex $rows 2 0] + $depth}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $region_x0] [um $region_y0] [um $region_x1] [um $region_y1]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  set cells [input_cone $pattern]
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  puts [format "region %s: %d cells, %.0f um2, box %.1f %.1f %.1f %.1f" $name [llength $cells] $area \
+    $region_x0 $region_y0 $region_x1 $region_y1]
+}
+
 # pins from a first placement, then the timing-driven placement
 global_placement -skip_io -density $place_density
 constrain_pins
@@ -32,8 +94,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 global_placement -timing_driven -routability_driven -density $place_density
 
 # density by region
-lassign [macro_grid_edges] columns rows
-set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]

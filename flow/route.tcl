@@ -4,7 +4,6 @@ read_corner_views
 read_db $results/8_cts.odb
 set ::clock_tree_built 1
 read_timing_setup
-set_extraction_rules_file $extraction_rules_slow
 set_thread_count $threads
 
 set block [ord::get_db_block]
@@ -46,23 +45,48 @@ report_corners global_route
 report_clock_latency -digits 3
 
 # repair on global routes
-# Global routes put some clock leaves 1.5 ns behind the tree's estimate, so the
-# tree is evened out on them before the data paths are repaired.
-global_route -start_incremental
-repair_clock_tree -max_skew $cts_max_skew
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+# Each round is kept only if it brings setup and hold nearer their margins.
+# An incremental route can send repaired nets round a crowded channel crossing
+# and lose more than the repair gained: one register read path went from
+# +0.07 ns to -0.64 ns over a 0.56 pF detour.
 
-# Hold buffers and the new routes cost setup again, so setup gets a second
-# round on the updated routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+# misses against the margins, then setup slack on a tie
+proc timing_state {} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set misses [expr {min(0.0, $setup - $::setup_margin) + min(0.0, $hold - $::hold_margin)}]
+  return [list $misses $setup]
+}
+
+proc repair_round {name steps} {
+  lassign [timing_state] misses_before setup_before
+  layout_trial_begin
+  global_route -start_incremental
+  uplevel #0 $steps
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  lassign [timing_state] misses setup
+  set gained [expr {$misses > $misses_before + 0.001
+                    || ($misses > $misses_before - 0.001 && $setup > $setup_before + 0.001)}]
+  layout_trial_end $gained
+  puts [format "repair round %s %s: misses %.3f ns and setup %.3f ns, before %.3f ns and %.3f ns" \
+    $name [expr {$gained ? "kept" : "undone"}] $misses $setup $misses_before $setup_before]
+}
+
+# Global routes put some clock leaves behind the tree's estimate, so the tree
+# is evened out on them before the data paths are repaired.
+repair_round tree_and_paths {
+  layout_balance_clock_tree $cts_max_skew
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# hold buffers and new routes cost setup again
+repair_round setup {
+  repair_timing -setup -setup_margin $setup_margin
+}
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_ratio_margin
@@ -89,6 +113,10 @@ detailed_route \
   -droute_time_limit $route_time_limit \
   -verbose 1
 
+# repair on extracted wires
+layout_repair_routed $setup_margin $hold_margin $extraction_rules_slow \
+  [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+
 # fill
 filler_placement $filler_cells
 global_connect
@@ -97,7 +125,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 check_antennas -report_file $report_dir/route_antennas.rpt
-check_wiring
+layout_check_wiring
 save_stage final
 
 # timing on extracted wires, each corner with its own rules
@@ -112,4 +140,9 @@ foreach corner $corners {
     > $report_dir/route_hold_$corner.rpt
   report_clock_skew -scenes $corner -digits 3
   report_clock_latency -scenes $corner -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner
+  # the totals cover every scene, so each corner gives the check it decides
+  set check [dict get {slow -max fast -min} $corner]
+  report_worst_slack $check -digits 3
+  report_tns $check -digits 3
 }

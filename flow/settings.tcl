@@ -1,4 +1,5 @@
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
+source $flow_root/tools/layout_hooks.tcl
 
 proc setting_from_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -52,8 +53,9 @@ set fp_utilization 0.46
 set fp_aspect 1.6
 set fp_die_margin {5.52 5.44}
 # Repair buffers count in the utilization: timing-driven placement and
-# repair_design added 10.6% to the cell area of the synthesized netlist.
-set fp_repair_allowance 0.106
+# repair_design, estimating by the kit's extraction rules, added 21.9% to the
+# cell area of the synthesized netlist.
+set fp_repair_allowance 0.219
 set fp_edge_strip 5.44
 set fp_east_strip 60.0
 set fp_macro_halo 10.0
@@ -174,6 +176,17 @@ set place_density 0.62
 # soft blockages in um, {x0 y0 x1 y1} each
 set place_soft_blockages {}
 set place_density_bin 50.0
+# Units whose registers and input cones are held to the west end of the
+# northern row channel, each with the depth in um that its region reaches up
+# into the open slot. Left free, the inverse transform straddled the west
+# macro column, and its paths and clock nets went round the macro.
+set place_unit_regions {u_tx_bin_idft.* 60.0}
+
+# The kit's rules for the slow and the fast corner. Estimates from the LEF's
+# layers put a routed net at about half its extracted load, so every stage
+# from global placement on estimates by the slow rules.
+set extraction_rules_slow $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules_fast $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 proc read_timing_setup {} {
   utl::teeStringBegin
@@ -187,6 +200,7 @@ proc read_timing_setup {} {
   set_wire_rc -clock -layer met3
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use_cells
+  layout_use_extraction_rules $::extraction_rules_slow
 }
 
 # spares
@@ -231,12 +245,6 @@ proc read_corner_views {} {
   read_liberty -corner fast $::fast_lib
   read_liberty -corner fast $::sram_lib
 }
-
-# The kit's rules for the slow and the fast corner. Estimates from the LEF's
-# layers put a routed clock net at half its extracted load, so the stages
-# from the clock tree on estimate by the slow rules.
-set extraction_rules_slow $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set extraction_rules_fast $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

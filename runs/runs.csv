@@ -10,3 +10,11 @@ cts_02,cts,0.129,0.000,0.100,,,3023566
 route_02,global_route,-0.656,-16.158,0.107,2,,3038382
 route_03,global_route,-1.894,-107.785,0.107,2,,3040137
 route_04,route,-1.03,,0.10,2,0,3040137
+place_05a,place_detail,-2.007,-444.230,0.343,0,,715232
+place_05b,place_detail,0.004,0.000,0.277,0,,647742
+place_05,place_detail,-0.421,-8.931,0.390,0,,717991
+route_05a2,global_route,-0.638,-0.638,0.104,0,,3052416
+route_05a3,route,0.29,0.000,0.10,0,0,3031830
+route_05a6,route,0.29,0.000,0.12,0,0,3043480
+place_06,place_detail,-1.141,-67.849,0.256,0,,726208
+route_06,route,0.038,0.000,0.099,0,0,3045485

@@ -387,7 +387,7 @@ proc scan_successor {net} {
   if {[llength $flops] > 1} {
     miss "[llength $flops] scan inputs on one chain link: [lmap flop $flops {$flop getName}]"
   }
-  return [list [lindex $flops 0] [lindex $ports 0]]
+  return [list [lindex $flops 0] $ports]
 }
 
 set stitched 0
@@ -399,7 +399,7 @@ while {[set scan_in [$block findBTerm ${scan_in_port}\[$index\]]] ne "NULL"} {
   set length 0
   set last ""
   while {1} {
-    lassign [scan_successor $net] next end_port
+    lassign [scan_successor $net] next end_ports
     if {$next eq ""} {
       break
     }
@@ -416,7 +416,8 @@ while {[set scan_in [$block findBTerm ${scan_in_port}\[$index\]]] ne "NULL"} {
     set net [[$next findITerm Q] getNet]
   }
   set clocks [lsort -unique $clocks]
-  if {$scan_out eq "NULL" || $end_port ne [$scan_out getName]} {
+  # the last flop may also drive a functional output
+  if {$scan_out eq "NULL" || [$scan_out getName] ni $end_ports} {
     miss "chain $index does not end on ${scan_out_port}\[$index\]"
   }
   if {[llength $clocks] != 1} {
