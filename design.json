@@ -54,7 +54,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bins",
+      "+test=loops",
+      "+test=delay",
+      "+test=registers",
+      "+test=saturation",
+      "+test=reset_converter",
+      "+test=reset_register",
+      "+test=reset_both",
+      "+test=bins +seed=3",
+      "+test=reset_converter +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
