@@ -21,8 +21,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   timeprecision 1ps;
 
   // output hold after a rising edge, and read access after the falling edge
-  parameter realtime HOLD = 0.2ns;
-  parameter realtime ACCESS = 3.0ns;
+  parameter real HOLD = 0.2;
+  parameter real ACCESS = 3.0;
 
   reg [31:0] memory [0:511];
   reg        csb0_latched;
