@@ -26,6 +26,9 @@ config.map_file = args.map
 config.lef_files = args.lef
 config.read_lef_with_def = False
 config.macro_layouts = cell_layouts
+# The SRAM's LEF names no FOREIGN cell, so without this its abstract would
+# stand in for its drawn layout.
+config.macro_resolution_mode = 2
 config.dbu = 0.001
 
 design = db.Layout()
