@@ -28,3 +28,17 @@ proc layout_repair_routed {setup_margin hold_margin rules route_args} {
 proc layout_check_wiring {} {
   check_wiring
 }
+
+# bounds of the tree builder, given as options of clock_tree_synthesis
+proc layout_clock_tree_limits {max_skew max_slew max_sink_slew} {
+  return [list -max_skew $max_skew -max_slew $max_slew -max_sink_slew $max_sink_slew]
+}
+
+# time bound of the detailed router, given as options of detailed_route
+proc layout_route_limits {time_limit} {
+  return [list -droute_time_limit $time_limit]
+}
+
+proc layout_extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
