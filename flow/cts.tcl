@@ -18,9 +18,9 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew \
   -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+  {*}[layout_clock_tree_limits $cts_max_skew $cts_max_slew $cts_max_sink_slew] \
   -apply_ndr none
 report_cts -out_file $report_dir/cts.rpt
 

@@ -16,7 +16,130 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# port buffers
+# Every port that switches gets a buffer of its own at the pin, after
+# placement so that the placed logic stays where timing left it. The clock
+# ports feed their trees, and cts.tcl rebuilds the scan_en tree.
+proc is_buffer_master {master} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [$master getName]]
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $port_buffer_skip} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer_master [[$iterm getInst] getMaster]]} {
+      set bare 1
+    }
+  }
+  if {!$bare || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set index [llength $port_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] port_buffer_$index]
+  set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  lassign [box_centre [$bterm getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+}
+global_connect
+puts "port buffers: [llength $port_buffers]"
+
+# tie cells at the macro pins
+# The SRAM's unused read port is tied off pin by pin. A tie that stays where
+# global placement left it can lie hundreds of microns from its pin, and the
+# long wire breaks the antenna rule at the pin. Each tie is moved to its pin,
+# and into the region that holds the pin, so legalization keeps it close.
+proc group_at {x y} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+set macro_ties {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set tie [$driver getInst]
+      if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__$spare_tie" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      lassign [box_centre [$iterm getBBox]] x y
+      $tie setLocation $x $y
+      set group [group_at $x $y]
+      if {$group ne "NULL" && [$tie getGroup] eq "NULL"} {
+        $group addInst $tie
+      }
+      lappend macro_ties $tie
+    }
+  }
+}
+puts "macro pin ties: [llength $macro_ties]"
+
 detailed_placement
+
+# Repair may otherwise resize or remove the port buffers, and route repair
+# splits a tie with a long wire into new ties that keep the wire.
+foreach inst [concat $port_buffers $macro_ties] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set tie_reach {}
+foreach tie $macro_ties {
+  set far 0.0
+  foreach iterm [$tie getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [box_centre [$tie getBBox]] tx ty
+    foreach load [$net getITerms] {
+      lassign [box_centre [$load getBBox]] lx ly
+      set far [expr {max($far, (abs($lx - $tx) + abs($ly - $ty)) / double($dbu))}]
+    }
+  }
+  lappend tie_reach [list $far [$tie getName]]
+}
+set tie_reach [lsort -real -decreasing -index 0 $tie_reach]
+puts "macro pin ties, farthest: [lrange $tie_reach 0 4]"
 if {[catch {check_placement -verbose} message]} {
   stage_failure "placement not legal: $message"
 }

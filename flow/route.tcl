@@ -110,12 +110,12 @@ detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -bottom_routing_layer met1 \
   -top_routing_layer met4 \
-  -droute_time_limit $route_time_limit \
+  {*}[layout_route_limits $route_time_limit] \
   -verbose 1
 
 # repair on extracted wires
 layout_repair_routed $setup_margin $hold_margin $extraction_rules_slow \
-  [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit $route_time_limit]
+  [list -bottom_routing_layer met1 -top_routing_layer met4 {*}[layout_route_limits $route_time_limit]]
 
 # fill
 filler_placement $filler_cells
@@ -130,7 +130,7 @@ save_stage final
 
 # timing on extracted wires, each corner with its own rules
 foreach corner $corners {
-  extract_parasitics -ext_model_file [set extraction_rules_$corner] -for_timing
+  layout_extract_for_timing [set extraction_rules_$corner]
   puts "route, corner $corner"
   report_checks -path_delay max -scenes $corner -format end -group_path_count 1
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1

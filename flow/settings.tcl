@@ -229,6 +229,8 @@ set setup_wns_limit -0.61
 # paths reported by unit: those within this slack
 set unit_report_slack 1.0
 set tie_separation 5
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffer_skip {cclk rclk scan_en}
 
 # corners for the stages behind the clock tree
 set fast_lib $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -252,6 +254,11 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.2
 set cts_sink_cluster_size 24
 set cts_sink_cluster_diameter 60
+# Sign-off holds clock pins to 150 ps at tt, and the slow corner that the tree
+# is built at shows about 1.57 times the typical slew (249 ps against 159 ps).
+# The leaves aim at 150 ps at ss and are limited to 200 ps there.
+set cts_max_slew 0.150
+set cts_max_sink_slew 0.200
 set hold_margin 0.1
 set setup_margin 0.0
 # registers on port paths, against the mean clock arrival: the larger of a
