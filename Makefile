@@ -178,10 +178,14 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
-signoff: all lint bench
-	signoff run signoff/$(TOP).toml
+# The command's verdict and the project's own checks are both reported before make fails.
+signoff: all lint bench gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 ci: signoff-ci synth $(CI_FLOW_TARGETS) equiv early
 
