@@ -19,3 +19,4 @@ route_05a6,route,0.29,0.000,0.12,0,0,3043480
 place_06,place_detail,-1.141,-67.849,0.256,0,,726208
 route_06,route,0.038,0.000,0.099,0,0,3045485
 route_07,route,0.113,0.000,0.098,0,0,3033441
+signoff_01,signoff,0.209,,0.093,0,0,746052
