@@ -1118,5 +1118,9 @@ about 2,450 um long, which raises the figure to 0.27 um per mW.
 Status
 ======
 
-The RTL is not frozen. TAPS is 3. The design is placed (run place_04), and
-routing and sign-off are open.
+The RTL is not frozen. TAPS is 3. The design is routed and streamed to GDS
+(run route_07), and a whole sign-off run (run signoff_01) has been made. The
+floorplan figures above are those of run place_04; the repair allowance has
+since grown to 21.9%, which gives a die of 2,498.3 x 1,561.3 um at 46.0%.
+The spare grid as built is 45 um in the open slot, with several lines in
+each channel wider than 92 um.
