@@ -1032,7 +1032,7 @@ module ifmux_tb;
     $display("ID %h, TAPS %0d", a.rdata, taps);
   endtask
 
-  // configuration helpers
+  // configuration tasks
   task automatic rx_config(int c, int bin, bit freeze_lo, bit freeze_gs);
     reg_write(rx_addr(c, RX_CONFIG), {22'b0, freeze_gs, freeze_lo, 5'b0, 3'(bin)});
   endtask
@@ -1056,7 +1056,7 @@ module ifmux_tb;
     $finish;
   endtask
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic void carrier_tones(int c, int bin, real upper, real lower, real leakage);
     real f = bin / 16.0;
     add_tone(f + 1.0 / 64.0, upper, 0.3 + c, c);
