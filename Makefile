@@ -42,7 +42,8 @@ endef
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF := $(BUILD)/kit/$(SRAM).lef
 SRAM_FLOW_LIB := $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
-export SRAM_LEF SRAM_FLOW_LIB
+CELL_LEF := $(BUILD)/kit/sky130_fd_sc_hd.lef
+export SRAM_LEF SRAM_FLOW_LIB CELL_LEF
 
 # The SRAM's LEF states no antenna gate area, so the flow would not protect its inputs. Each input pin gets
 # the area of one small gate.
@@ -50,13 +51,22 @@ $(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-# The flow's copy of the SRAM timing view drops the 0.04 ns slew limit of the address and mask pins, which
-# no cell meets and which stops repair. Sign-off reads the kit's view and holds these pins to the constraints.
+# The SRAM's address and mask pins ask for a 0.04 ns slew, which no cell meets and which stops repair. Sign-off
+# reads the kit's view and holds these pins to the 0.5 ns of the constraints. The flow's copy asks for 0.45 ns
+# there, because routed nets came out up to 11 ps slower than their global-route estimate at these pins.
 $(SRAM_FLOW_LIB): $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.45 ;/' $< > $@
+	@test $$(grep -c 'max_transition : 0.45 ;' $@) -eq 3
 
-kit: $(SRAM_LEF) $(SRAM_FLOW_LIB)
+# The kit's LEF gives the diode a gate area equal to its diffusion. Counted as gate, it lowers every ratio on
+# its net, so the flow passed nets whose ratio sign-off fails. The copy keeps only the diffusion.
+$(CELL_LEF): $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO / { name = $$2 } !(name == "sky130_fd_sc_hd__diode_2" && $$1 == "ANTENNAGATEAREA") { print }' $< > $@
+	@test $$(grep -c ANTENNAGATEAREA $<) -eq $$(( $$(grep -c ANTENNAGATEAREA $@) + 1 ))
+
+kit: $(SRAM_LEF) $(SRAM_FLOW_LIB) $(CELL_LEF)
 .PHONY: kit
 
 # lint

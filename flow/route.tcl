@@ -117,6 +117,22 @@ detailed_route \
 layout_repair_routed $setup_margin $hold_margin $extraction_rules_slow \
   [list -bottom_routing_layer met1 -top_routing_layer met4 {*}[layout_route_limits $route_time_limit]]
 
+# antennas on the detailed routes
+# Timing repair reroutes nets after the global-route repair, so the rules are
+# checked again here and each round is routed again.
+set antenna_nets [check_antennas]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_ratio_margin
+  detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    {*}[layout_route_limits $route_time_limit] \
+    -verbose 1
+  set antenna_nets [check_antennas]
+  puts "antenna round $round: $antenna_nets nets over the rules"
+}
+
 # fill
 filler_placement $filler_cells
 global_connect

@@ -17,11 +17,14 @@ set threads [setting_from_env FLOW_THREADS 8]
 
 set pdk $::env(PDK_ROOT)/sky130A
 set tech_lef $pdk/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $pdk/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The kit's LEF gives the diode cell a gate area as well as its diffusion, so
+# the flow's antenna check would pass nets that sign-off fails. The run-time
+# copy drops that gate area.
+set cell_lef [setting_from_env CELL_LEF $flow_root/build/kit/sky130_fd_sc_hd.lef]
 set slow_lib $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # run-time copies of the SRAM views: the LEF with antenna gate areas, and the
-# typical-only timing view without its 0.04 ns pin slew limit
+# typical-only timing view with a reachable pin slew limit
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef [setting_from_env SRAM_LEF $pdk/libs.ref/sky130_sram_macros/lef/$sram_master.lef]
 set sram_lib [setting_from_env SRAM_FLOW_LIB $flow_root/build/kit/${sram_master}_TT_1p8V_25C.lib]
