@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set report_dir $results/reports
 file mkdir $report_dir
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 
 # clock trees
 # The trees get no non-default rule: with one, repair after the tree stopped

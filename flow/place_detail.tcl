@@ -9,8 +9,7 @@ set block [ord::get_db_block]
 set report_dir $results/reports
 file mkdir $report_dir
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_npc_padding
 
 # legalize, repair, legalize again
 detailed_placement

@@ -227,6 +227,12 @@ set spare_window_flops 2
 set spare_min_fraction 0.02
 
 # detailed placement and timing
+# The nitride poly cut of conb_1 (both sides) and of and2_0 (left side) breaks
+# npc.2 against some neighbours, so a free site is kept there.
+proc set_npc_padding {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}
 set timing_derate 0.05
 set setup_wns_limit -0.61
 # paths reported by unit: those within this slack
