@@ -33,4 +33,31 @@ add_pdn_connect -grid sram -layers [list met4 $strap_layer]
 
 pdngen
 
+# block supply pins at the strap ends
+# pdngen makes each whole met5 strap a pin, and a pin is where the chip grid may
+# feed the block. The chip grid joins only at the west and east edges, so only
+# the end pieces of each strap stay pins.
+set block [ord::get_db_block]
+foreach net_name [list $power_net $ground_net] {
+  set bterm [$block findBTerm $net_name]
+  set ends {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getDX] < [$box getDY] * 4} {
+        lappend ends [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set end_pin [odb::dbBPin_create $bterm]
+  foreach end $ends {
+    odb::dbBox_create $end_pin {*}$end
+  }
+  $end_pin setPlacementStatus FIRM
+  if {[llength $ends] < 2} {
+    stage_failure "$net_name has [llength $ends] pin shapes at the strap ends"
+  }
+  puts "$net_name: [llength $ends] pin shapes at the strap ends"
+}
+
 save_stage 3_pdn
