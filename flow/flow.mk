@@ -6,7 +6,8 @@ FLOW_CPUS ?= 0-7
 export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
 flow_settings := flow/settings.tcl tools/layout_hooks.tcl
-flow_views := $(SRAM_LEF) $(SRAM_FLOW_LIB)
+flow_constraints := $(FLOW_SDC) constraints/ifmux_func.sdc
+flow_views := $(SRAM_LEF) $(SRAM_FLOW_LIB) $(CELL_LEF)
 flow_run = taskset -c $(FLOW_CPUS) $(PNR)
 
 # run a stage script, keep its log, show the end of it on failure
@@ -18,25 +19,33 @@ endef
 .PHONY: floorplan scan_replace pdn place_global spares scan_stitch place_detail place
 .PHONY: check_floorplan check_spares check_layout
 
-$(FLOW_RESULTS)/1_floorplan.odb: flow/floorplan.tcl $(flow_settings) $(FLOW_NETLIST) $(flow_views)
+# A stage is redone when the content of its script, the settings or the constraints changes (content stamps,
+# see the Makefile), or when the stage before it was redone.
+flow_stamp = $(BUILD)/stamps/$(notdir $(FLOW_RESULTS))-$(1)
+$(foreach stage,floorplan scan_replace pdn spares scan_stitch place_detail,\
+  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings),)))
+$(foreach stage,place_global cts route,\
+  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings) $(flow_constraints),)))
+
+$(FLOW_RESULTS)/1_floorplan.odb: $(call flow_stamp,floorplan) $(FLOW_NETLIST) $(flow_views)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
 
-$(FLOW_RESULTS)/2_scan_replace.odb: flow/scan_replace.tcl $(flow_settings) $(FLOW_RESULTS)/1_floorplan.odb
+$(FLOW_RESULTS)/2_scan_replace.odb: $(call flow_stamp,scan_replace) $(FLOW_RESULTS)/1_floorplan.odb
 	$(call flow_stage,flow/scan_replace.tcl,2_scan_replace)
 
-$(FLOW_RESULTS)/3_pdn.odb: flow/pdn.tcl $(flow_settings) $(FLOW_RESULTS)/2_scan_replace.odb
+$(FLOW_RESULTS)/3_pdn.odb: $(call flow_stamp,pdn) $(FLOW_RESULTS)/2_scan_replace.odb
 	$(call flow_stage,flow/pdn.tcl,3_pdn)
 
-$(FLOW_RESULTS)/4_place_global.odb: flow/place_global.tcl $(flow_settings) $(FLOW_SDC) $(FLOW_RESULTS)/3_pdn.odb
+$(FLOW_RESULTS)/4_place_global.odb: $(call flow_stamp,place_global) $(FLOW_RESULTS)/3_pdn.odb
 	$(call flow_stage,flow/place_global.tcl,4_place_global)
 
-$(FLOW_RESULTS)/5_spares.odb: flow/spares.tcl $(flow_settings) $(FLOW_RESULTS)/4_place_global.odb
+$(FLOW_RESULTS)/5_spares.odb: $(call flow_stamp,spares) $(FLOW_RESULTS)/4_place_global.odb
 	$(call flow_stage,flow/spares.tcl,5_spares)
 
-$(FLOW_RESULTS)/6_scan_stitch.odb: flow/scan_stitch.tcl $(flow_settings) $(FLOW_RESULTS)/5_spares.odb
+$(FLOW_RESULTS)/6_scan_stitch.odb: $(call flow_stamp,scan_stitch) $(FLOW_RESULTS)/5_spares.odb
 	$(call flow_stage,flow/scan_stitch.tcl,6_scan_stitch)
 
-$(FLOW_RESULTS)/7_place_detail.odb: flow/place_detail.tcl $(flow_settings) $(FLOW_RESULTS)/6_scan_stitch.odb
+$(FLOW_RESULTS)/7_place_detail.odb: $(call flow_stamp,place_detail) $(FLOW_RESULTS)/6_scan_stitch.odb
 	$(call flow_stage,flow/place_detail.tcl,7_place_detail)
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;
@@ -77,10 +86,10 @@ picture: $(PICTURE)
 # clock tree and routing
 .PHONY: cts route gds
 
-$(FLOW_RESULTS)/8_cts.odb: flow/cts.tcl $(flow_settings) $(FLOW_SDC) $(FLOW_RESULTS)/7_place_detail.odb
+$(FLOW_RESULTS)/8_cts.odb: $(call flow_stamp,cts) $(FLOW_RESULTS)/7_place_detail.odb
 	$(call flow_stage,flow/cts.tcl,8_cts)
 
-$(FLOW_RESULTS)/final.odb: flow/route.tcl $(flow_settings) $(FLOW_SDC) $(FLOW_RESULTS)/8_cts.odb
+$(FLOW_RESULTS)/final.odb: $(call flow_stamp,route) $(FLOW_RESULTS)/8_cts.odb
 	$(call flow_stage,flow/route.tcl,9_route)
 
 cts: $(FLOW_RESULTS)/8_cts.odb
