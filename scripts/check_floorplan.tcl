@@ -373,7 +373,7 @@ proc scan_successor {net} {
         set master [$inst getMaster]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend flops $inst
-        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [$master getName]]} {
+        } elseif {[regexp {__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]

@@ -6,9 +6,9 @@ CHECK_CHAINS := $(CHECKS)/scan_chains.rpt
 CHECK_NETLIST := $(CHECKS)/netlist.v
 CHECK_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_MODEL)
 
-.PHONY: own-checks check-scan check-xprop check-port-clocks check-figures
+.PHONY: own-checks check-scan check-xprop check-port-clocks check-figures check-final-floorplan check-final-spares
 
-own-checks: check-scan check-xprop check-port-clocks check-figures
+own-checks: check-scan check-xprop check-port-clocks check-figures check-final-floorplan check-final-spares
 
 # layout copies
 # The flow may rewrite its results while a check runs, so the DEF and the chain report are copied together, and
@@ -51,6 +51,13 @@ check-port-clocks: $(CHECK_LAYOUT) $(SRAM_LEF)
 	@grep -q '^PORT CLOCKS PASS' $(CHECKS)/port_clocks.log \
 	  || { tail -20 $(CHECKS)/port_clocks.log; echo "check: port clocks ended early, see $(CHECKS)/port_clocks.log"; exit 1; }
 	@sed -n '/^group /,$$p' $(CHECKS)/port_clocks.log
+
+# outline, utilization, pins, macros, layers, chains and spares on the final layout
+check-final-floorplan: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) $(flow_run) scripts/check_floorplan.tcl
+
+check-final-spares: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPARE_MAP=$(CHECKS)/spare_map.csv $(flow_run) scripts/check_spares.tcl
 
 # bench figures against the specification's throughput and latency constants
 CHECK_FIGURES_LOG ?= $(BENCH)/test=workload.log
