@@ -157,6 +157,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 # layout stages
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.
@@ -191,7 +192,7 @@ signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
 # The command's verdict and the project's own checks are both reported before make fails.
-signoff: all lint bench gds
+signoff: all lint bench gds handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \

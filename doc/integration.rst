@@ -1,0 +1,150 @@
+==================================
+IF Cable Multiplexer Integration
+==================================
+
+``ifmux`` is hardened as one level, with no partition inside it. The chip
+places two copies, one for each cable port. Each copy is a rectangle of
+1.6:1 with the converter pins on the west edge, the carrier ports on the east
+edge and the register port and scan on the north edge. The ports and their
+budgets are given in the *IF Cable Multiplexer Interface*, and the outline,
+macro rows and power grid in the *IF Cable Multiplexer Specification*,
+section Floorplan.
+
+Timing
+======
+
+The block is one level, so every path is timed flat in its own sign-off run
+and no flat timing across a hierarchy is needed. The chip times the block
+from its timing models or from its netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``cclk``
+     - 12.121 ns (82.5 MHz)
+     - converter clock, also the carrier ports' clock
+   * - ``rclk``
+     - 40.0 ns (25 MHz)
+     - register clock, asynchronous to ``cclk``
+   * - both, in ``shift``
+     - 40.0 ns (25 MHz)
+     - scan shift, each chain on one clock
+
+The port budgets of the interface are met against the mean clock arrival of
+each port group's registers, as the sign-off command measures them, so the
+chip must deliver ``cclk`` and ``rclk`` to the block's clock pins with its own
+insertion delay and give the converters and the modem the block's insertion
+delay on top. The models carry that insertion delay in their arcs.
+
+Supplies
+========
+
+The block has one supply pair, ``VPWR`` and ``VGND`` (1.8 V). Its met5 straps
+run east to west across the whole block, and only their end pieces at the
+west and east edges are pins. The chip grid must join every strap at both
+ends. The static drop limit of 2% of the supply is judged for the block alone
+with the chip grid taken as ideal at those pins, so the chip's own drop to
+the pins comes on top of it.
+
+Signals use met1 to met4 only. Met5 over the block carries the block's
+straps, and the chip must not route over it.
+
+Test
+====
+
+Full scan has eight chains, seven on ``cclk`` and one on ``rclk``. ``scan_mode``
+bypasses the reset synchronizers, and ``scan_en`` selects shift and opens the
+clock gates. In functional use both are tied low. The chains and their
+lengths are listed in the flow's ``scan_chains.rpt``.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views below into ``build/handoff`` from the routed
+database and GDS of the flow, and ``HANDOFF_SOURCE`` and ``HANDOFF_DIR`` name
+other folders. The manifest is written only once the checks at the end of
+this section pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how made
+   * - layout
+     - ``ifmux.gds``
+     - copy of the merged GDS of ``make gds``
+   * - abstract
+     - ``ifmux.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, every layer closed over
+       the block, antenna areas on every signal pin
+   * - netlist for timing and simulation
+     - ``ifmux.v``
+     - ``write_verilog``, without the fill and tap instances, which have no
+       timing view
+   * - netlist for LVS
+     - ``ifmux_pg.v``
+     - ``write_verilog -include_pwr_gnd``, every cell kept
+   * - timing models
+     - ``ifmux_<corner>.lib``
+     - ``write_timing_model``, one session for each corner
+   * - parasitics
+     - ``ifmux_<corner>.spef``
+     - ``extract_parasitics`` with the corner's rules, then ``write_spef``
+   * - constraints
+     - ``ifmux_func.sdc``, ``ifmux_shift.sdc``
+     - copies of the two modes
+   * - functional constraints, resolved
+     - ``ifmux_func_plain.sdc``
+     - ``write_sdc`` in the typical session
+   * - manifest
+     - ``manifest.sha256``
+     - sha256 of every view and of the routed database
+
+Each corner is written in a session of its own, with only its cell library
+and the SRAM's typical view loaded. With several corners in one session, the
+fast model takes the slow corner's clock-to-output, which hides hold misses
+at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell library
+     - extraction rules
+   * - ``ss_100C_1v60``
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - ``tt_025C_1v80``
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - ``ff_n40C_1v95``
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+Every port net carries its port's name in the netlists, the SPEF and the
+SDC. An inner net that held a port's name is called ``net_<port>`` (for
+example ``net_reg_wdata_13_``), so these names differ from the routed DEF.
+
+The models describe the functional mode, so ``scan_en`` and ``scan_mode``
+have no arcs. They are written without a driving cell on ``cclk`` and
+``rclk``, because the model would count that cell into every arc and the top
+adds its own driver. They carry no on-chip variation derate, and the top
+applies its own. The SRAM has a typical view only, so its paths are timed at
+typical in every model, and figures that rest on them are estimates. Path
+exceptions that name ``-through`` or ``-to`` are left out of the models. In
+the functional constraints they cover only paths between registers (the SRAM
+read and the bridge crossings), so no port arc changes.
+
+The resolved constraints name the block's registers as reference pins of the
+port budgets. They therefore serve with ``ifmux.v`` and a SPEF, not with the
+models.
+
+The netlist, the typical SPEF and the resolved constraints are read together
+in the open timer, and every net with a load must carry parasitics. The
+clock-to-output delay of every output must grow from the fast model to the
+slow one. LVS of ``ifmux_pg.v`` against the GDS is not part of ``make
+handoff``; the sign-off run's LVS covers the layout against its own netlist.
