@@ -55,10 +55,11 @@ set site_width 0.46
 set fp_utilization 0.46
 set fp_aspect 1.6
 set fp_die_margin {5.52 5.44}
-# Repair buffers count in the utilization: timing-driven placement and
-# repair_design, estimating by the kit's extraction rules, added 21.9% to the
-# cell area of the synthesized netlist.
-set fp_repair_allowance 0.219
+# Clock, repair, hold and antenna cells count in the utilization, so the
+# allowance is set for the routed layout. Allowances of 21.9% and 33.5% routed
+# at 49.6% and 44.3% (runs route_08 and route_09), because the larger die
+# needed fewer repair buffers; 29.6% lies between them at 46%.
+set fp_repair_allowance 0.296
 set fp_edge_strip 5.44
 set fp_east_strip 60.0
 set fp_macro_halo 10.0
