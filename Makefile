@@ -191,10 +191,13 @@ early: $(EARLY_DEF)
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
-# The command's verdict and the project's own checks are both reported before make fails.
+# The command's verdict and the project's own checks are both reported before make fails. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: all lint bench gds handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
