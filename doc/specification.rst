@@ -85,8 +85,9 @@ synthesis counts 43,755 cells at TAPS = 3 and 45,629 at TAPS = 4, so the next
 tap adds about 1,900 cells to the two banks together. Neither value reaches the
 target of about 39,000 placed cells with spares, mainly because the return
 carrier datapath takes about 14,300 cells against the 5,500 estimated. Placed
-with spares and repair buffers, the design has 58,605 cells without taps (run
-place_04).
+with spares and repair buffers, the design has 68,212 cells without taps, and
+74,196 once routed with its clock tree, hold buffers and antenna diodes (run
+route_10).
 
 Notation
 ========
@@ -831,37 +832,35 @@ footprints. The plan derived the outline from the cell estimate.
 
 The floorplan of the flow sizes the core from the measured cell area of the
 synthesized netlist instead. It adds the extra area of the scan flops and an
-allowance of about 10.6% for repair buffers, which is the growth that
-timing-driven placement showed, and estimates the spares and taps from the
+allowance of 29.6% for the clock tree and the repair, hold and antenna cells,
+which is the growth that the routed layout showed, and estimates the spares and taps from the
 outline they depend on. It then solves for a 1.6:1 die at 46% and rounds the
 die up to whole rows and sites.
 
-.. list-table:: As built (run place_04, TAPS = 3)
+.. list-table:: As built (run route_10, TAPS = 3)
    :header-rows: 1
    :widths: 55 45
 
    * - quantity
      - value
    * - synthesized standard-cell area
-     - 481,596 um2
+     - 488,051 um2
    * - scan flops, extra area
-     - 51,767 um2
-   * - repair allowance, 10.6% of the two above
-     - 56,536 um2
+     - 51,409 um2
+   * - repair allowance, 29.6% of the two above
+     - 159,680 um2
    * - spares, estimated
-     - 40,107 um2
+     - 44,161 um2
    * - taps
      - 1.6% of the row area
-   * - area outside macros needed at 46%, taps included
-     - 1,420,300 um2
    * - die, 1.6:1, whole rows and sites
-     - 2,449.96 x 1,531.36 um (1.600:1)
+     - 2,532.76 x 1,583.04 um (1.600:1)
    * - core, die less 5.52 um at the sides and 5.44 um at top and bottom
-     - 2,438.92 x 1,520.48 um
+     - 2,521.72 x 1,572.16 um
    * - area outside macros
-     - 1,432,021 um2
-   * - placed standard-cell area
-     - 648,667 um2, 45.3%
+     - 1,688,240 um2
+   * - routed standard-cell area, without fill
+     - 772,729 um2, 45.8%
 
 The long side runs west to east along the data flow.
 
@@ -884,38 +883,38 @@ widths include the 10 um halo on each side.
    * - north strip, clear of cells
      - 5.19
      - 5.19
-     - 7.12
-     - 7.12
+     - 10.50
+     - 10.50
    * - north macro row
      - 416.54
      - 421.73
      - 416.54
-     - 423.66
+     - 427.04
    * - northern row channel
      - 80.00
      - 501.73
-     - 128.56
-     - 552.22
+     - 149.26
+     - 576.30
    * - middle macro row
      - 416.54
      - 918.27
      - 416.54
-     - 968.76
+     - 992.84
    * - southern row channel
      - 80.00
      - 998.27
-     - 128.56
-     - 1,097.32
+     - 156.16
+     - 1,149.00
    * - south macro row
      - 416.54
      - 1,414.81
      - 416.54
-     - 1,513.86
+     - 1,565.54
    * - south strip, clear of cells
      - 5.19
      - 1,420.00
      - 6.62
-     - 1,520.48
+     - 1,572.16
 
 .. list-table:: West to east
    :header-rows: 1
@@ -939,38 +938,39 @@ widths include the 10 um halo on each side.
    * - western column channel
      - 70.00
      - 779.80
-     - 164.68
-     - 847.78
+     - 206.54
+     - 889.64
    * - middle macro column
      - 683.10
      - 1,462.90
      - 683.10
-     - 1,530.88
+     - 1,572.74
    * - eastern column channel
      - 70.00
      - 1,532.90
-     - 165.14
-     - 1,696.02
+     - 206.08
+     - 1,778.82
    * - east macro column
      - 683.10
      - 2,216.00
      - 683.10
-     - 2,379.12
+     - 2,461.92
    * - east strip, carrier port registers
      - 60.00
      - 2,276.00
      - 59.80
-     - 2,438.92
+     - 2,521.72
 
 The channels are wider than planned because the synthesized cell area exceeds
 the estimate. The floorplan stands the west column flush with the core's west
 edge and the east column 60 um from the east edge, snapped to the 0.46 um site
-grid (59.80 um). It splits the 329.82 um left between the columns evenly
-(164.91 um each) and snaps the middle column to the site grid, which gives
-column channels of 164.68 and 165.14 um. Each macro row is placed with its top
+grid (59.80 um). It splits the 412.62 um left between the columns evenly
+(206.31 um each) and snaps the middle column to the site grid, which gives
+column channels of 206.54 and 206.08 um. Each macro row is placed with its top
 edge 0.8 um above a multiple of the 6.9 um routing grid cell, because SRAM pins
-at other offsets overflowed in routing. This sets both row channels at
-128.56 um and the strips at 7.12 um (north) and 6.62 um (south).
+at other offsets overflowed in routing. This sets the row channels at
+149.26 um (northern) and 156.16 um (southern) and the strips at 10.50 um
+(north) and 6.62 um (south).
 
 The north and south strips carry the port 1 ties of the outer rows that sit on
 the macros' top edges (``clk1`` and ``addr1[1:0]``). They are too narrow for a
@@ -999,27 +999,27 @@ south-east macro to return. Corners below are in die coordinates.
    * - ``g_rx_delay[0]``
      - north east
      - R0
-     - 1,701.54, 1,102.26
+     - 1,784.34, 1,150.56
      - northern row channel, eastern column channel
    * - ``g_rx_delay[1]``
      - north middle
      - R0
-     - 853.30, 1,102.26
+     - 895.16, 1,150.56
      - northern row channel, open slot
    * - ``g_rx_delay[2]``
      - middle east
      - MX
-     - 1,701.54, 557.16
+     - 1,784.34, 584.76
      - northern row channel, eastern column channel
    * - ``g_rx_delay[3]``
      - south east
      - MX
-     - 1,701.54, 12.06
+     - 1,784.34, 12.06
      - southern row channel, eastern column channel
    * - ``g_tx_delay[0]``
      - south middle
      - MX
-     - 853.30, 12.06
+     - 895.16, 12.06
      - southern row channel, western column channel
    * - ``g_tx_delay[1]``
      - south west
@@ -1029,12 +1029,12 @@ south-east macro to return. Corners below are in die coordinates.
    * - ``g_tx_delay[2]``
      - middle middle
      - R0
-     - 853.30, 557.16
+     - 895.16, 584.76
      - southern row channel, western column channel
    * - ``g_tx_delay[3]``
      - middle west
      - MY
-     - 5.52, 557.16
+     - 5.52, 584.76
      - southern row channel, western column channel
 
 Placement regions
@@ -1099,7 +1099,9 @@ The grid has met1 rails along the cell rows, met4 straps over the
 standard-cell areas and horizontal met5 straps across the whole block. The met5
 straps pass over the macros and join each macro's own met4 ring, 4.76 um inside
 its edge, through via4. They connect to the chip grid at both ends, on the west
-and east edges. Signals use met1 to met4, and met5 carries power only.
+and east edges, and only these end pieces are block pins, so the static drop
+is judged with the grid fed there alone. Signals use met1 to met4, and met5
+carries power only.
 
 The static drop limit is 2% of the supply on each rail (36 mV at the nominal
 1.8 V). The block is one level, so the limit is not shared with another
@@ -1113,7 +1115,7 @@ at 1.5 mW (an estimate, since its view is typical only), so the eight draw 12 mW
 and need 3.0 um, two straps of the minimum 1.6 um width. The standard-cell power
 is taken from the activity of the testbench's workload run, and the strap pitch
 gives at least 0.25 um per net for each mW of the total. The as-built straps are
-about 2,450 um long, which raises the figure to 0.27 um per mW.
+about 2,530 um long, which raises the figure to 0.28 um per mW.
 
 Status
 ======

@@ -20,3 +20,6 @@ place_06,place_detail,-1.141,-67.849,0.256,0,,726208
 route_06,route,0.038,0.000,0.099,0,0,3045485
 route_07,route,0.113,0.000,0.098,0,0,3033441
 signoff_01,signoff,0.209,,0.093,0,0,746052
+route_08,route,0.628,0.000,0.112,20850,0,3052880
+route_09,route,0.078,0.000,0.122,12472,0,3037228
+route_10,route,0.004,0.000,0.143,11372,0,3040307
