@@ -64,7 +64,8 @@
       "+test=reset_register",
       "+test=reset_both",
       "+test=bins +seed=3",
-      "+test=reset_converter +seed=2"
+      "+test=reset_converter +seed=2",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -114,3 +114,14 @@ reason = "the flops are swapped for scan flops and stitched into eight chains af
 
 [power]
 workload = "test=workload"
+
+# code that the built design cannot reach
+[[coverage.exclude]]
+module = "ifmux_coeffs_pkg"
+text = ["4: return PROTOTYPE_4", "5: return PROTOTYPE_5", "default: return 0"]
+reason = "The design is built with TAPS = 3, so the filter banks take only the arm for 3. The arms for 4 and 5 serve the other builds that the specification allows, and the default arm lies outside its range of 3 to 5."
+
+[[coverage.exclude]]
+module = "rx_carrier"
+text = ["value[31:25] == {7{value[31]}}", "26'h2000000 : 26'h1ffffff"]
+reason = "The clamp of the leakage integrator is never taken. With the built coefficients the bin transform output z never exceeds 10,736 in magnitude for any ADC input, the estimate d only moves toward z and keeps that bound, and so d_acc + (w <<< 10) with w = sat16(z - d) stays inside 2^25 in every cycle."

@@ -685,13 +685,11 @@ package ifmux_model_pkg;
           if (dump) begin
             longint ur, ui, lr, li, pu, pl, pm, g2, mm, err, g_step, k_step;
             bit new_alarm;
-            ur = au_re[c] >>> (length + 4);
-            ui = au_im[c] >>> (length + 4);
-            lr = al_re[c] >>> (length + 4);
-            li = al_im[c] >>> (length + 4);
-            assert (!clips(ur, 12) && !clips(ui, 12) && !clips(lr, 12) && !clips(li, 12))
-              else $error("model: carrier %0d pilot amplitude leaves 12 bits in block %0d (%0d samples summed)",
-                          c, m, acc_count[c]);
+            // a level clips only when the window outlasts 2^L blocks
+            ur = sat(au_re[c] >>> (length + 4), 12);
+            ui = sat(au_im[c] >>> (length + 4), 12);
+            lr = sat(al_re[c] >>> (length + 4), 12);
+            li = sat(al_im[c] >>> (length + 4), 12);
             pu = ur * ur + ui * ui;
             pl = lr * lr + li * li;
             assert (pu < (1 << 24) && pl < (1 << 24)) else $error("model: pilot power leaves 24 bits");

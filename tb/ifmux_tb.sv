@@ -463,10 +463,23 @@ module ifmux_tb;
   endfunction
 
   int converter_resets = 0;
+  realtime converter_reset_at [int];
 
   always @(negedge crst_n) begin
     converter_resets++;
+    converter_reset_at[converter_resets] = $realtime;
     converter_reset_asserted();
+  end
+
+  // with scan_mode the reset is released straight from the pin, so fc = 0 in the cycle of the release
+  always @(posedge crst_n) begin
+    if (scan_mode && !bring_up) begin
+      running = 1;
+      release_edges = 0;
+      cycle = 0;
+      start_timeline();
+      drive_cycle();
+    end
   end
 
   always @(posedge cclk) begin
@@ -633,7 +646,11 @@ module ifmux_tb;
     bit [31:0] rdata;
     bit completed;
     bit crossed_reset;
+    bit reset_before_ack;
+    bit ack_in_reset;
+    bit reset_after_ack;
     bit [31:0] value_before;
+    bit [31:0] value_alternative;
     longint t_req;
     longint t_ack;
     int timeline;
@@ -646,14 +663,29 @@ module ifmux_tb;
     int waited = 0;
     int timeline_start;
     int resets_start;
+    int resets_at_ack;
+    realtime raised;
+    bit low_at_request;
     @(posedge rclk);
     while (!rrst_n) @(posedge rclk);
     timeline_start = timeline_count;
     resets_start = converter_resets;
     a.value_before = (regs != null && a.addr < 1024) ? regs.value[a.addr] : 0;
+    a.value_alternative = a.value_before;
+    if (regs != null && a.addr == ADDR_SCRATCH)
+      if (!regs.scratch_known) begin
+        a.value_before = regs.scratch_choices[0];
+        a.value_alternative = regs.scratch_choices[1];
+      end
     a.t_req = running ? cycle : -1;
     a.crossed_reset = !running;
     a.completed = 0;
+    a.ack_in_reset = 0;
+    a.reset_before_ack = 0;
+    a.reset_after_ack = 0;
+    raised = $realtime;
+    low_at_request = !crst_n;
+    resets_at_ack = resets_start;
     reg_req <= 1;
     reg_we <= a.we;
     reg_addr <= 10'(a.addr);
@@ -667,6 +699,8 @@ module ifmux_tb;
       if (reg_ack === 1) begin
         a.rdata = reg_rdata;
         a.completed = 1;
+        a.ack_in_reset = !crst_n;
+        resets_at_ack = converter_resets;
         break;
       end
       if (crst_n) waited++;
@@ -680,6 +714,18 @@ module ifmux_tb;
       host_waiting = 0;
       return;
     end
+
+    // A converter reset that falls before the second register-clock edge after the request clears the
+    // acknowledge before the register side can sample it, so the access must be performed again after
+    // the release. A reset within 1 ns of that edge is left out.
+    a.reset_before_ack = low_at_request || resets_at_ack != resets_start;
+    if (a.reset_before_ack && a.ack_in_reset) begin
+      realtime first_fall = low_at_request ? raised : converter_reset_at[resets_start + 1];
+      if (first_fall < raised + 79.0)
+        fail($sformatf("reg_ack for %h came while crst_n was low, though the reset fell %0.3f ns after the request",
+                       a.addr, first_fall - raised));
+    end
+
     @(posedge rclk);
     reg_req <= 0;
     reg_we <= random32() % 2;
@@ -687,7 +733,13 @@ module ifmux_tb;
     reg_wdata <= random32();
     host_waiting = 0;
     if (converter_resets != resets_start) a.crossed_reset = 1;
+    a.reset_after_ack = converter_resets != resets_at_ack;
   endtask
+
+  // an access acknowledged inside a converter reset, or before one, was performed before it
+  function automatic bit performed_before_reset(access_t a);
+    return a.ack_in_reset || a.reset_after_ack || !a.reset_before_ack;
+  endfunction
 
   task automatic serve_raw(bit we, int addr, bit [31:0] wdata, output bit [31:0] rdata);
     access_t a;
@@ -832,9 +884,15 @@ module ifmux_tb;
       return;
     end
     if (a.crossed_reset) begin
-      if (a.rdata != a.value_before && a.rdata != regs.value[addr])
-        fail($sformatf("read of %h across a converter reset returned %h, expected %h or %h", addr, a.rdata,
-                       a.value_before, regs.value[addr]));
+      if (performed_before_reset(a)) begin
+        if (a.rdata != a.value_before && a.rdata != a.value_alternative)
+          fail($sformatf("read of %h acknowledged %s returned %h, the value before the reset is %h", addr,
+                         a.ack_in_reset ? "inside a converter reset" : "before a converter reset", a.rdata,
+                         a.value_before));
+      end else if (a.rdata != regs.value[addr]) begin
+        fail($sformatf("read of %h acknowledged after a converter reset returned %h, the value after it is %h",
+                       addr, a.rdata, regs.value[addr]));
+      end
       return;
     end
     if (a.rdata !== regs.value[addr])
@@ -887,9 +945,10 @@ module ifmux_tb;
         end
     if (holding_known && a.rdata !== holding_value)
       fail($sformatf("reg_rdata on a write acknowledge is %h, the last read left %h", a.rdata, holding_value));
-    if (a.crossed_reset && addr == ADDR_SCRATCH) begin
-      regs.scratch_known = 0;
-      regs.scratch_choices = '{0, data};
+    // a write performed before a converter reset is undone by it
+    if (addr == ADDR_SCRATCH && (a.ack_in_reset || a.reset_after_ack)) begin
+      regs.scratch_known = 1;
+      regs.scratch_choices.delete();
       regs.value[ADDR_SCRATCH] = 0;
     end else begin
       regs.write(addr, data);
@@ -1010,6 +1069,10 @@ module ifmux_tb;
     #(1.3);
     rrst_n = 1;
     #(random_range(0, 30) + 0.7);
+    if (scan_mode) begin
+      @(posedge cclk);
+      #(period_ns * 0.3);
+    end
     bring_up = 0;
     crst_n = 1;
     wait (running);
@@ -1702,7 +1765,68 @@ module ifmux_tb;
     reg_check(ADDR_STICKY);
     for (int c = 0; c < 4; c++) reg_check(rx_addr(c, LO_LEAKAGE));
     read_all_registers();
+    overload_equalizer();
+    overload_detectors();
+    read_all_registers();
     finish_test();
+  endtask
+
+  // The leakage estimate is frozen on a full-scale tone that then turns over, and a full tilt doubles the
+  // step, so one component of each equalizer output clips. A gain of 1/8 keeps the carrier output itself
+  // unclipped, so the pins show 32767 / 8 and -32768 / 8.
+  task automatic overload_equalizer();
+    converter_pulse(120.0);
+    silence();
+    adc_start_sample = 0;
+    add_tone(2.0 / 16.0, 2047.0, 3.1416, 0);
+    for (int c = 0; c < 2; c++) begin
+      reg_write(rx_addr(c, LO_STEP), 0);
+      reg_write(rx_addr(c, GAIN), 512);
+      rx_config(c, 2, 0, 1);
+    end
+    reg_write(rx_addr(0, SLOPE), 32'h7FFF);
+    reg_write(rx_addr(1, SLOPE), 32'h8000);
+    wait_frames(6);
+    for (int c = 0; c < 2; c++) rx_config(c, 2, 1, 1);
+    wait_frames(4);
+    tones.delete();
+    add_tone(2.0 / 16.0, 2047.0, 0.0, 0);
+    wait_frames(8);
+    do @(negedge cclk); while (!(running && cycle % 8 == 7));
+    if (rx_valid[1:0] !== 2'b11 || $signed(rx_i[0]) != 4096 || $signed(rx_q[1]) != -4096)
+      fail($sformatf("bench: equalizer overload not reached, outputs %0d and %0d", $signed(rx_i[0]),
+                     $signed(rx_q[1])));
+    for (int c = 0; c < 2; c++) reg_check(rx_addr(c, LO_LEAKAGE));
+    for (int c = 0; c < 2; c++) rx_config(c, 0, 1, 1);
+  endtask
+
+  // A window of 256 blocks is cut short by a lower pilot_len, so the levels of the next dump clip at
+  // 12 bits (upper pilot along +re, lower along -re). At full gain the loop measure then clips at the
+  // gain target of 2^24 - 1, which holds the gain at its limit.
+  task automatic overload_detectors();
+    bit [31:0] upper, lower;
+    longint dump_block;
+    tones.delete();
+    add_tone(5.0 / 16.0 + 1.0 / 64.0, 1000.0, 2.8, 0);
+    add_tone(5.0 / 16.0 - 1.0 / 64.0, 1000.0, -2.0, 0);
+    reg_write(ADDR_CONTROL, 4);
+    reg_write(rx_addr(2, GAIN_TARGET), 32'hFF_FFFF);
+    reg_write(rx_addr(2, LOOP_STEPS), 0);
+    reg_write(rx_addr(2, GAIN), 32'h3000);
+    rx_config(2, 5, 1, 0);
+    do wait_frames(1); while (cycle / 8 < 256 || (cycle / 8) % 256 < 200);
+    reg_write(ADDR_CONTROL, 0);
+
+    // the next dump is read before the one after it replaces the powers
+    dump_block = (cycle / 8 + 2) | 15;
+    while (cycle / 8 < dump_block + 3) wait_frames(1);
+    expect_register(rx_addr(2, GAIN), 32'hFFFF);
+    reg_read(rx_addr(2, PILOT_UPPER), upper);
+    reg_read(rx_addr(2, PILOT_LOWER), lower);
+    $display("carrier 2 dump of block %0d: pilot powers %0d and %0d", dump_block, upper, lower);
+    if (cycle / 8 >= dump_block + 16) fail("bench: detector overload read after the next dump");
+    if (upper < 2047 * 2047 || lower < 2047 * 2047)
+      fail($sformatf("bench: detector overload not reached, pilot powers %0d and %0d", upper, lower));
   endtask
 
   // design review R2 and R3 for the converter reset
@@ -1974,6 +2098,67 @@ module ifmux_tb;
     finish_test();
   endtask
 
+  // scan mode with the shift enable low: both resets act straight from their pins
+  task automatic direct_converter_reset(real length_ns, real release_phase);
+    crst_n = 0;
+    #(length_ns);
+    @(posedge cclk);
+    #(period_ns * release_phase);
+    crst_n = 1;
+    wait (running);
+  endtask
+
+  task automatic test_scan_mode();
+    scan_mode = 1;
+    power_up();
+    traffic_on();
+    for (int c = 0; c < 4; c++) tx_mode[c] = TX_RANDOM;
+    reg_write(rx_addr(1, RX_DELAY), 2);
+    reg_write(tx_addr(2, TX_DELAY), 3);
+    wait_frames(12);
+
+    // converter resets at every frame cycle, the register side left running
+    for (int n = 0; n < 8; n++) begin
+      wait_fc(n);
+      #(period_ns * (0.15 + 0.1 * n));
+      direct_converter_reset(120.0 + 17.0 * n, 0.2 + 0.08 * n);
+      traffic_on();
+      for (int c = 0; c < 4; c++) tx_mode[c] = TX_RANDOM;
+      reg_write(ADDR_CONTROL, n % 4);
+      wait_frames(5 + n % 3);
+    end
+    read_all_registers();
+
+    // resets that meet an access, and a register-port reset alone
+    for (int k = 0; k < 16; k++) begin
+      reg_write(ADDR_SCRATCH, 32'h6C000000 + k);
+      fork
+        reg_write(ADDR_SCRATCH, 32'h3D000000 + k);
+        begin
+          wait (reg_req === 1);
+          wait_cycles(k);
+          #(period_ns * 0.4);
+          direct_converter_reset(120.0, 0.25);
+        end
+      join
+      wait (running);
+      reg_check(ADDR_SCRATCH);
+    end
+    for (int n = 0; n < 3; n++) begin
+      @(posedge rclk);
+      #(11.0 + 6.0 * n);
+      rrst_n = 0;
+      #(120.0);
+      rrst_n = 1;
+      reg_write(ADDR_SCRATCH, 32'h51000000 + n);
+      reg_check(ADDR_SCRATCH);
+    end
+    traffic_on();
+    wait_frames(10);
+    read_all_registers();
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1985,6 +2170,7 @@ module ifmux_tb;
       "reset_converter": test_reset_converter();
       "reset_register": test_reset_register();
       "reset_both": test_reset_both();
+      "scan_mode": test_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
