@@ -49,7 +49,15 @@ foreach bterm [$block getBTerms] {
   }
   set index [llength $port_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  # The port's name stays on the net at the pin. Left on the net behind the
+  # buffer, it joins that net to the port in any netlist written from the
+  # layout, which then shows loops and fighting drivers.
+  if {[$net getName] eq $name} {
+    $net rename port_buffer_net_$index
+    set port_net [odb::dbNet_create $block $name]
+  } else {
+    set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  }
   $bterm disconnect
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
