@@ -189,7 +189,7 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # The command's verdict and the project's own checks are both reported before make fails. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
