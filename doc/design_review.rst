@@ -7,8 +7,8 @@ and then corrected. R1 to R10 are the findings of that review. R11 to R14 come
 from a second reading of the corrected plan. Each of them held for the plan and
 is fixed in the design as the *IF Cable Multiplexer Specification* describes.
 A testbench run is named by its test (``+test=workload`` runs the workload
-run). Sign-off runs only the workload run, and the other runs are started by
-name. Placement runs are named as in the run records. The table names each
+run). Sign-off's bench check runs all twelve runs, on the RTL and on both
+netlists, and its power check the workload run alone. Placement runs are named as in the run records. The table names each
 cover, not its present result.
 
 .. list-table::
@@ -114,17 +114,21 @@ cover, not its present result.
        centre line and the east strip, a 50 um grid in the open slot, about
        1,800 spares in all.
      - ``scripts/check_spares.tcl`` on the placed layout, seen to fail in run
-       place_02 (two windows short), and on the final layout (not built yet)
+       place_02 (two windows short), and on the final layout among the own
+       checks of ``make signoff``
    * - R10
      - Three macro rows and two 85 um channels take 1,419.6 um of a core
        1,420 um tall, so the ``clk1`` and ``addr1`` ties of the outer rows on
        the core boundary cannot be routed.
      - medium
-     - Strips of 5.19 um clear at the north and south edges, 80 um row
-       channels with the halos, and no row narrower than 14 um beside a macro.
-     - ``scripts/check_floorplan.tcl`` on the placed layout (keep-outs, macro
-       orientation, port 0 pins facing a channel, port pins), and a routing
-       run with no open on any SRAM pin (not built yet)
+     - Strips clear of cells at the north and south edges, row channels of
+       at least 80 um with the halos, and no row narrower than 14 um beside a
+       macro. As built (run route_10) the strips are 10.50 and 6.62 um and the
+       row channels 149.26 and 156.16 um.
+     - ``scripts/check_floorplan.tcl`` on the placed and the final layout
+       (keep-outs, macro orientation, port 0 pins facing a channel, port
+       pins), and sign-off's routing check, which finds no open on any SRAM
+       pin from run route_08 on
    * - R11
      - With the A1 hold, applying the loop update in the dump's own turn,
        gated by the alarm from before the dump, lets the false update of the
