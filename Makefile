@@ -158,6 +158,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include tests/proofs.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.
