@@ -68,8 +68,12 @@ set flops 0
 set instances 0
 set map [open $spare_map w]
 puts $map "instance,master,kind,x_um,y_um,dont_touch"
+# Instances are the cells with a function. Fill, tap, decap and antenna
+# diodes are left out, or the fill of the routed layout would count twice over.
 foreach inst [$block getInsts] {
-  incr instances
+  if {![regexp {__(fill|tapvpwrvgnd|decap|diode)_[0-9]+$} [[$inst getMaster] getName]]} {
+    incr instances
+  }
   if {![string match $spare_prefix* [$inst getName]]} {
     continue
   }
