@@ -1120,9 +1120,12 @@ about 2,530 um long, which raises the figure to 0.28 um per mW.
 Status
 ======
 
-The RTL is not frozen. TAPS is 3. The design is routed and streamed to GDS
-(run route_07), and a whole sign-off run (run signoff_01) has been made. The
-floorplan figures above are those of run place_04; the repair allowance has
-since grown to 21.9%, which gives a die of 2,498.3 x 1,561.3 um at 46.0%.
+The RTL is frozen at commit 79b39ed, with TAPS = 3. From the freeze on, the
+outline is fixed at a die of 2,532.76 x 1,583.04 um, and an RTL change needs
+a reason from a report, a review finding or a failing test. The design is
+routed and streamed to GDS (run route_11), and the whole sign-off run
+signoff_02 on that layout gave SIGNOFF PASS, with the project's own checks
+passing. The re-pipelining proof of the inverse transform does not decide
+yet. Figures that rest on the SRAM's typical-only view are estimates.
 The spare grid as built is 45 um in the open slot, with several lines in
 each channel wider than 92 um.

@@ -83,4 +83,6 @@ The overflow in runs.csv for these three runs is the figure of the first
 global route, before repair, with the flow's layer adjustments. The router
 then finished each run without a violation.
 
-Route_10 is the layout of the whole sign-off run signoff_02.
+Run route_11 repeats route_10 with the port nets renamed at buffer insertion,
+with placement and timing unchanged, and is the layout of the whole sign-off
+run signoff_02.

@@ -23,3 +23,5 @@ signoff_01,signoff,0.209,,0.093,0,0,746052
 route_08,route,0.628,0.000,0.112,20850,0,3052880
 route_09,route,0.078,0.000,0.122,12472,0,3037228
 route_10,route,0.004,0.000,0.143,11372,0,3040307
+route_11,route,0.004,0.000,0.143,11372,0,3040307
+signoff_02,signoff,0.112,,0.124,,0,747633
