@@ -51,6 +51,6 @@ came from placement as a chain of 1,050 buffers and inverters twenty levels
 deep; it is rebuilt as a tree of 386 buffers in three levels, 24 loads each.
 The stage takes 44 s on 8 threads and 1.3 GB.
 
-The clock gates sit about 2.5 ns ahead of the last registers (CTS-0927), which
+The clock gates sit about 2.5 ns ahead of the last registers, which
 ``report_clock_skew`` counts as skew. The spare flops have no timed path and
 are reached at 1.2 to 1.7 ns, so the latency report's minimum is theirs.

@@ -3,7 +3,7 @@ Second setup round on global routes
 
 This run added a second round of setup repair after the hold repair and
 the incremental route, and tried ``repair_clock_tree`` on the global routes
-first. The tree repair undid its only round (CTS-0905): cclk skew stayed at
+first. The tree repair undid its only round: cclk skew stayed at
 1.36 ns, with seven pins over a limit after the round against 27 without it.
 
 On the estimates of each round the repair closed setup, to -0.240 ns and then

@@ -18,7 +18,7 @@ transmit macros::
 The run-time copy of the SRAM LEF does give ``clk1``, ``csb1`` and every
 ``addr1`` bit an antenna gate area of 0.06, so the gate area was not missing.
 The five nets were new ones. Repair on extracted wires split the tie cells
-whose wire was long (RSZ-9912, "added 5") and put each new tie beside the old
+whose wire was long (five of them) and put each new tie beside the old
 one, 430 um from its pin in the case of ``g_tx_delay[1]``. The diodes stayed
 on the old nets, and the new nets were routed again with one diode at the
 far end, which the flow's check accepted and sign-off's did not (the limit of
@@ -27,7 +27,7 @@ far end, which the flow's check accepted and sign-off's did not (the limit of
 The ties are now moved onto their pins after placement repair, into the
 placement region that holds the pin where there is one, and legalized. They
 and the port buffers below are then set dont_touch, and repair reports them
-as left alone (RSZ-9918) in place of splitting them. 120 ties serve the eight
+as left alone in place of splitting them. 120 ties serve the eight
 macros. Most land within a few rows of their pins, but six cannot, because
 their pins face the die edge or the west edge with no rows within the halo::
 
@@ -58,7 +58,7 @@ At tt, 38 of 8,821 clock pins were over the 150 ps limit (worst 158.97 ps).
 The tree had aimed its leaves at 182.4 ps at ss and built 249.3 ps there, a
 ratio of about 1.57 to the typical slew that sign-off read. The tree now aims at 150 ps at ss
 with a sink limit of 200 ps. It reached 214.1 ps after the tree and
-227.7 ps on the routed wires at ss (CTS-0972), which is about 145 ps at tt by
+227.7 ps on the routed wires at ss, which is about 145 ps at tt by
 the same ratio. That leaves little margin, and sign-off's reading at tt
 decides it.
 
