@@ -132,8 +132,19 @@ set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area
 set utilization [expr {$cell_area / $free_area}]
 puts [format "check_floorplan: cells %.0f um2 over %.0f um2 outside the macros, utilization %.1f%%" \
   $cell_area $free_area [expr {100 * $utilization}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The target holds for the routed layout, which has the clock tree, hold and
+# antenna cells. Before routing the utilization may only lie below it.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed && abs($utilization - $target_utilization) > $utilization_tolerance} {
   miss [format "utilization %.1f%%" [expr {100 * $utilization}]]
+} elseif {!$routed && $utilization > $target_utilization + $utilization_tolerance} {
+  miss [format "utilization %.1f%% before routing" [expr {100 * $utilization}]]
 }
 
 # rows: strips, halos, width
