@@ -83,3 +83,9 @@ max = 40
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max = 40
+
+# outline, fixed at RTL freeze: 1.6:1 at 46% utilization with spares counted,
+# die 2,532.76 x 1,583.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 4009500
