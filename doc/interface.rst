@@ -294,7 +294,7 @@ Global page
      - ``STICKY``
      - W1C
      - [3:0] ``alarm_raised[c]``, [7:4] ``tx_frame_error[c]``,
-       [11:8] ``rx_saturated[c]``, [31] reserved (reads 0 in A0)
+       [11:8] ``rx_saturated[c]``, [31] ``tx_clip`` (A1, reads 0 in A0)
      - 0x00000000
    * - 0x004
      - ``RX_LATENCY``
@@ -539,6 +539,20 @@ Registers
    * - write one to a ``STICKY`` bit in the cycle of a new event for it
      - The bit stays set. Bits written 0 are unchanged. A write to bit 31 is
        ignored in A0.
+   * - write one to ``STICKY`` bit 31 in the cycle of a DAC saturation (A1)
+     - ``tx_clip`` stays set.
+   * - write zero to ``STICKY`` bit 31 while ``tx_clip`` is set (A1)
+     - ``tx_clip`` stays set.
+   * - ``crst_n`` asserted while ``tx_clip`` is set (A1)
+     - ``tx_clip`` is cleared at once, and set again only by a saturation
+       after release.
+   * - ``rrst_n`` asserted while ``tx_clip`` is set (A1)
+     - ``tx_clip`` is unchanged, and the first read after release returns it
+       set.
+   * - alarm raised while a ``GAIN`` or ``SLOPE`` update is pending (A1)
+     - The update of the dump that raised the alarm is dropped, and ``g`` and
+       ``k`` hold until a dump clears the alarm. A host write during the hold
+       is taken.
    * - read of a live value (``STATUS``, ``STICKY``, ``FRAME``, ``GAIN``,
        ``SLOPE``, ``LO_LEAKAGE``, ``PILOT_UPPER``, ``PILOT_LOWER``) in the
        cycle of an update

@@ -771,6 +771,31 @@ these nets by name:
      - register file, input of bit 31 of the ``cclk`` read-data holding
        register
 
+Pilot-loss hold
+---------------
+
+In A1 the register behind ``freeze_gs_net[c]`` loads
+``RX_CONFIG.freeze_gs[c] | rx_alarm[c]`` in every cycle and still resets to 1.
+The alarm is written at the dump, and the update of that dump is applied at
+the carrier's next enabled block, where ``freeze_gs_net[c]`` is sampled. A
+dump that raises the alarm therefore has its ``g`` and ``k`` updates dropped,
+and ``g`` and ``k`` keep exactly their values for as long as the alarm stays
+raised. The LO-leakage loop, the detectors and the alarm run as in A0, so the
+first dump whose mean pilot power is back above ``ALARM_LEVEL`` clears the
+alarm and its update is applied. Host writes of ``GAIN`` and ``SLOPE`` are
+taken during the hold as in A0.
+
+Transmit clip flag
+------------------
+
+In A1 ``STICKY`` bit 31 (``tx_clip``) is set at the clock edge at which
+``dac_sat0`` or ``dac_sat1`` is 1, so a read in the cycle after a clipped
+sample is on ``dac_data0`` or ``dac_data1`` returns it set. It stays set until
+a write to ``STICKY`` with bit 31 at 1. A write with bit 31 at 0 leaves it. A
+saturation in the cycle of a clearing write wins, so the bit stays set. The
+bit is a ``cclk`` register, so ``crst_n`` clears it and ``rrst_n`` leaves it.
+While ``crst_n`` is low the DAC outputs are 0 and nothing clips.
+
 In A0, ``STICKY`` bit 31 reads 0 and ignores writes. Bit 31 of the ``cclk``
 read-data holding register and bit 31 of the ``reg_rdata`` output register
 exist in A0 and are kept. They carry bit 31 of every read, which ``SCRATCH``,
