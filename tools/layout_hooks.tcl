@@ -42,3 +42,26 @@ proc layout_route_limits {time_limit} {
 proc layout_extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# reads a constraints file and gives the number of its commands that match nothing
+proc layout_read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  return [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $messages]
+}
+
+# the endpoints that no constraint times, as pin names
+proc layout_unconstrained_endpoints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $messages \n] {
+    set pin [string trim $line]
+    if {[regexp {^\S+/\S+$} $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
