@@ -133,7 +133,7 @@ $(SYNTH_DIR)/$(TOP).v: $(BUILD)/stamps/synth
 	$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) flat $(SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(TOP).sdc
-	@grep 'FLOW-040\|FLOW-042\|OUT-014\|SDC-002' $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_LOG_NOTICES) $(SYNTH_DIR)/synth.log || true
 	@if grep -q 'missing: .' $(SYNTH_DIR)/kept.rpt; then cat $(SYNTH_DIR)/kept.rpt; fi
 
 # cells by unit, from a second build that groups the cells by instance

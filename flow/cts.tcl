@@ -12,8 +12,9 @@ file mkdir $report_dir
 set_npc_padding
 
 # clock trees
-# The trees get no non-default rule: with one, repair after the tree stopped
-# on ODB-0445 and global routing on GRT-0183 in other blocks of this kit.
+# The trees get no non-default rule: with one, in other blocks of this kit,
+# repair after the tree stopped on a database error and global routing on a
+# heap error on a clock net.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $cts_buffers \

@@ -184,14 +184,10 @@ report_tns
 report_worst_slack -min
 
 # gate checks: constraints, macros, supplies
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set messages [utl::teeStringEnd]
 set open_endpoints {}
-foreach line [split $messages \n] {
-  set pin [string trim $line]
+foreach pin [layout_unconstrained_endpoints] {
   # scan data inputs stay open until the chains are stitched
-  if {[regexp {^\S+/\S+$} $pin] && ![string match */SCD $pin]} {
+  if {![string match */SCD $pin]} {
     lappend open_endpoints $pin
   }
 }

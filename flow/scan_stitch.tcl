@@ -153,11 +153,9 @@ close $report
 puts [exec cat $report_dir/scan_chains.rpt]
 
 # every endpoint timed once the chains are whole
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set messages [utl::teeStringEnd]
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $messages -> count] && $count > 0} {
-  stage_failure "$count unconstrained endpoints after stitching"
+set open_endpoints [llength [layout_unconstrained_endpoints]]
+if {$open_endpoints > 0} {
+  stage_failure "$open_endpoints unconstrained endpoints after stitching"
 }
 
 save_stage 6_scan_stitch

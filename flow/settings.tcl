@@ -193,10 +193,7 @@ set extraction_rules_slow $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.cali
 set extraction_rules_fast $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 proc read_timing_setup {} {
-  utl::teeStringBegin
-  read_sdc $::sdc_file
-  set messages [utl::teeStringEnd]
-  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|does nothing)} $messages]
+  set unmatched [layout_read_constraints $::sdc_file]
   if {$unmatched > 0} {
     stage_failure "$unmatched constraints in $::sdc_file match nothing"
   }
