@@ -65,3 +65,20 @@ proc layout_unconstrained_endpoints {} {
   }
   return $pins
 }
+
+# the kind of a cell that the layout steps added, from the prefix that they
+# give its name: clock, design, setup, hold or antenna; empty for any other
+proc layout_inserted_kind {name} {
+  foreach {pattern kind} {
+    clkbuf_* clock clkload* clock
+    load_slew* design max_cap* design wire* design split* design
+    rebuffer* setup remap* setup gate_clone* setup
+    hold* hold
+    ANTENNA* antenna antbuf* antenna antload* antenna
+  } {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  return ""
+}
