@@ -51,13 +51,20 @@ $(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-# The SRAM's address and mask pins ask for a 0.04 ns slew, which no cell meets and which stops repair. Sign-off
-# reads the kit's view and holds these pins to the 0.5 ns of the constraints. The flow's copy asks for 0.45 ns
-# there, because routed nets came out up to 11 ps slower than their global-route estimate at these pins.
-$(SRAM_FLOW_LIB): $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+# The SRAM's address and mask pins ask for a 0.04 ns slew, which no cell of the kit reaches at ss and which stops
+# repair. A buf_12 in the first row beside each pin of port 0 reaches 0.07 ns there (see the specification), so the
+# copy that the flow and sign-off read asks for that. Port 1's address is tied low and never switches, so it takes
+# the macro's default of 0.5 ns. Constraints can't name a pin's slew limit, so the timing view carries it.
+SRAM_PIN_SLEW := 0.07
+SRAM_TIED_SLEW := 0.5
+$(eval $(call stamp,sram-flow-lib,$(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib,$(SRAM_PIN_SLEW) $(SRAM_TIED_SLEW)))
+
+$(SRAM_FLOW_LIB): $(BUILD)/stamps/sram-flow-lib
 	@mkdir -p $(@D)
-	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.45 ;/' $< > $@
-	@test $$(grep -c 'max_transition : 0.45 ;' $@) -eq 3
+	awk '/bus\(/ { bus = $$0 } /max_transition *: *0\.04 *;/ { sub(/0\.04/, bus ~ /addr1/ ? "$(SRAM_TIED_SLEW)" : "$(SRAM_PIN_SLEW)") } { print }' \
+	  $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib > $@
+	@test $$(grep -c 'max_transition *: *$(SRAM_PIN_SLEW);' $@) -eq 2
+	@test $$(grep -c 'max_transition *: *$(SRAM_TIED_SLEW);' $@) -eq 1
 
 # The kit's LEF gives the diode a gate area equal to its diffusion. Counted as gate, it lowers every ratio on
 # its net, so the flow passed nets whose ratio sign-off fails. The copy keeps only the diffusion.

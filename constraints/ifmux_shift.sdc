@@ -27,8 +27,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM address and mask pins ask for 0.04 ns, which no driver reaches, so every net is held to the SRAM's
-# default limit instead.
+# The SRAM's default input limit. Its address and mask pins are held to 0.07 ns by the SRAM's timing view, since a
+# pin's limit can't be set here, and a buffer beside each of them reaches that.
 set_max_transition 0.5 [current_design]
 
 # port budgets against the registers' mean clock arrival

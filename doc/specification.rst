@@ -572,6 +572,21 @@ cycle ``t - 1``. ``D`` = 512 reads the address about to be written, which works
 because the read comes first. Every timing figure through the macro is an
 estimate that rests on its typical-only view.
 
+The macro's timing view asks for a slew of 0.04 ns at the address and mask
+pins (``addr0``, ``wmask0``), where its setup and hold tables end. No cell of
+the kit reaches that at ss. The routed load of such a pin is 10 to 11 fF, its
+own capacitance and 14 to 23 um of wire from the first row outside the 10 um
+halo. At that load a ``buf_12`` gives 0.051 to 0.058 ns at its output for input
+slews up to 0.4 ns, the lowest of the kit's buffers, and 0.058 to 0.067 ns
+reach the pin through the wire (run route_12, extracted at ss). Each of these
+104 pins is therefore driven by a ``buf_12`` of its own in the first row
+beside it, which no repair changes, and the pins are held to 0.07 ns. The limit
+stands in the copy of the timing view that the flow and sign-off read, since a
+constraint file can't set a slew limit on a pin. Before this, the pins were
+held only to the block's 0.5 ns and reached 0.33 ns (run route_11). Port 1's
+address pins are tied low and never switch, so they keep the macro's default
+limit of 0.5 ns.
+
 The return line of carrier ``c`` takes its word at ``fc = (5 + c) mod 8`` and
 the transmit lines at ``fc`` = 0. Each presents its output three cycles after
 the input and holds it for eight cycles.

@@ -122,12 +122,58 @@ foreach inst [$block getInsts] {
 }
 puts "macro pin ties: [llength $macro_ties]"
 
+# SRAM address and mask pins
+# Each gets a buffer of its own at the pin, so that the edge there is as sharp as the kit's cells make it. Its
+# output net stays a few microns long and no repair touches it.
+set sram_pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set buffered 0
+    foreach pattern $sram_buffered_pins {
+      if {[string match $pattern $pin]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} {
+      continue
+    }
+    set index [llength $sram_pin_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_pin_buffer_cell] sram_pin_buffer_$index]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$index]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    lassign [box_centre [$iterm getBBox]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group [group_at $x $y]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    lappend sram_pin_buffers $buffer
+  }
+}
+global_connect
+puts "SRAM pin buffers: [llength $sram_pin_buffers]"
+
 detailed_placement
 
 # Repair may otherwise resize or remove the port buffers, and route repair
 # splits a tie with a long wire into new ties that keep the wire.
-foreach inst [concat $port_buffers $macro_ties] {
+foreach inst [concat $port_buffers $macro_ties $sram_pin_buffers] {
   set_dont_touch [get_cells [$inst getName]]
+}
+foreach buffer $sram_pin_buffers {
+  set_dont_touch [get_nets [[[$buffer findITerm X] getNet] getName]]
 }
 set tie_reach {}
 foreach tie $macro_ties {

@@ -238,6 +238,8 @@ set unit_report_slack 1.0
 set tie_separation 5
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set port_buffer_skip {cclk rclk scan_en}
+set sram_pin_buffer_cell sky130_fd_sc_hd__buf_12
+set sram_buffered_pins {addr0* wmask0*}
 
 # corners for the stages behind the clock tree
 set fast_lib $pdk/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib

@@ -14,15 +14,16 @@ sdc = ["constraints/ifmux_func.sdc"]
 name = "shift"
 sdc = ["constraints/ifmux_shift.sdc"]
 
-# the antenna-annotated copy of the kit's view that the flow reads
+# The copies of the kit's views that the flow reads: the LEF with antenna gate areas, and the typical timing
+# view with the slew limit of port 0's address and mask pins at 0.07 ns in place of 0.04 ns. No cell of the kit
+# reaches 0.04 ns at ss; a buf_12 in the first row beside each pin reaches 0.07 ns with the routed load
+# (specification, section Delay lines). Port 1's address is tied low and never switches, so it takes the macro's
+# default of 0.5 ns. Only these limits differ from the kit's view.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sram_model.sv"]
-
-[[timing.macro_pin]]
-name = ["*u_sram.u_macro/addr0*", "*u_sram.u_macro/wmask0*", "*u_sram.u_macro/addr1*"]
-reason = "the SRAM view asks for a 0.04 ns slew on its address and mask pins, which no cell of the kit drives; the constraints hold these pins to the SRAM's default limit of 0.5 ns"
 
 # port budgets that the specification leaves to the constraints
 [[timing.port]]
