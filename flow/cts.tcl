@@ -180,6 +180,119 @@ while {[llength [net_loads $scan_net]] > $scan_tree_fanout} {
 lassign [tree_shape $scan_net] buffers depth widest
 puts [format "scan_en tree: %d buffers, %d levels, widest fanout %d" $buffers $depth $widest]
 
+# chains by clock leaf
+# Each chain keeps its flops and is put in order leaf by leaf, so that a scan
+# link joins two flops of one leaf wherever it can. Links across leaves had
+# taken most of the hold buffers.
+set flop_clocks [scan_flop_clocks]
+
+proc link_source {net} {
+  set parity 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        stage_failure "scan link [$net getName] has no driver"
+      }
+      return [list port [[lindex [$net getBTerms] 0] getName] $net $parity]
+    }
+    if {![is_repeater $driver] || [string match port_buffer_* [$driver getName]]} {
+      return [list flop [$driver getName] $net $parity]
+    }
+    if {[string match *inv* [[$driver getMaster] getName]]} {
+      set parity [expr {!$parity}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# the next flop of each link, and the net at each start
+array set next_flop {}
+array set start_net {}
+dict for {name clock} $flop_clocks {
+  lassign [link_source [[[$block findInst $name] findITerm SCD] getNet]] kind source net parity
+  if {$parity} {
+    stage_failure "scan link into $name is inverted"
+  }
+  if {$kind eq "flop" && [string match port_buffer_* $source]} {
+    set kind port
+    set source [[lindex [[[[$block findInst $source] findITerm A] getNet] getBTerms] 0] getName]
+  }
+  if {$kind eq "port"} {
+    set start_net($source) $net
+  }
+  set next_flop($source) $name
+}
+
+set chain_report [open $report_dir/scan_chains.rpt w]
+puts $chain_report [format "%-6s %-6s %7s  %s" chain clock length "first / last"]
+set leaf_links 0
+for {set index 0} {$index < [llength $scan_chains]} {incr index} {
+  set port ${scan_in_port}\[$index\]
+  if {![info exists next_flop($port)]} {
+    stage_failure "chain $index has no first flop"
+  }
+  set flops {}
+  set name $next_flop($port)
+  while {$name ne "" && [dict exists $flop_clocks $name]} {
+    lappend flops $name
+    set name [expr {[info exists next_flop($name)] ? $next_flop($name) : ""}]
+  }
+
+  # leaves in the order in which the chain first meets them; the last flop
+  # stays last, since repair may have given its output net other loads on the
+  # way to the scan output
+  set leaf_flops [dict create]
+  foreach name [lrange $flops 0 end-1] {
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend leaf_flops $leaf $name
+  }
+  set ordered {}
+  dict for {leaf names} $leaf_flops {
+    lappend ordered {*}$names
+  }
+  lappend ordered [lindex $flops end]
+
+  set previous $start_net($port)
+  foreach name $ordered {
+    set flop [$block findInst $name]
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+  dict for {leaf names} $leaf_flops {
+    incr leaf_links [expr {[llength $names] - 1}]
+  }
+  puts $chain_report [format "%-6d %-6s %7d  %s / %s" $index [dict get $flop_clocks [lindex $ordered 0]] \
+    [llength $ordered] [lindex $ordered 0] [lindex $ordered end]]
+}
+close $chain_report
+puts [exec cat $report_dir/scan_chains.rpt]
+puts "scan links within a leaf: $leaf_links of [dict size $flop_clocks]"
+
+# repeaters left without a load
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set out [[output_iterm $inst] getNet]
+    if {$out ne "NULL" && [llength [net_loads $out]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+}
+
 # slew and load on the data nets and the new tree
 repair_design
 detailed_placement

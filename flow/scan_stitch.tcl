@@ -10,40 +10,10 @@ set report_dir $results/reports
 file mkdir $report_dir
 
 # scan flops by clock
+set flop_clocks [scan_flop_clocks]
 array set domain {}
-array set flop_clock {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
-    continue
-  }
-  set name [$inst getName]
-  set clocks [get_property [get_pins $name/CLK] clocks]
-  if {[llength $clocks] != 1} {
-    stage_failure "scan flop $name is clocked by [llength $clocks] clocks"
-  }
-  set clock [get_full_name $clocks]
-  set flop_clock($name) $clock
-  lappend domain($clock) $inst
-}
-
-# first stages of synchronizers, by name and by a D input from another clock
-proc first_stage {inst} {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp $::sync_first_stage_pattern $name]} {
-    return 1
-  }
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [info exists ::flop_clock([$driver getName])]} {
-      return [expr {$::flop_clock([$driver getName]) ne $::flop_clock([$inst getName])}]
-    }
-  }
-  return 0
+dict for {name clock} $flop_clocks {
+  lappend domain($clock) [$block findInst $name]
 }
 
 # order by location: bands from north to south, alternating direction
@@ -99,10 +69,10 @@ puts $report [format "%-6s %-6s %7s  %s" chain clock length "first / last"]
 set index 0
 foreach chain $chains {
   lassign $chain clock flops
-  if {[first_stage [lindex $flops end]]} {
+  if {[first_stage [lindex $flops end] $flop_clocks]} {
     set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
   }
-  if {[first_stage [lindex $flops end]]} {
+  if {[first_stage [lindex $flops end] $flop_clocks]} {
     stage_failure "chain $index still ends on a synchronizer"
   }
 

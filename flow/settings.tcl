@@ -161,6 +161,43 @@ set scan_chains {cclk cclk cclk cclk cclk cclk cclk rclk}
 set scan_band 40.0
 set sync_first_stage_pattern {\.meta(\$|_reg|$)}
 
+# scan flops and their clocks, as a dict of instance name to clock
+proc scan_flop_clocks {} {
+  set clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [get_property [get_pins $name/CLK] clocks]
+    if {[llength $clock] != 1} {
+      stage_failure "scan flop $name is clocked by [llength $clock] clocks"
+    }
+    dict set clocks $name [get_full_name $clock]
+  }
+  return $clocks
+}
+
+# first stages of synchronizers, by name and by a D input from another clock
+proc first_stage {inst flop_clocks} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp $::sync_first_stage_pattern $name]} {
+    return 1
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $flop_clocks [$driver getName]]} {
+      return [expr {[dict get $flop_clocks [$driver getName]] ne [dict get $flop_clocks [$inst getName]]}]
+    }
+  }
+  return 0
+}
+
 proc scan_master_name {master_name} {
   if {![regexp {^(sky130_fd_sc_hd__)(e?)(df[a-z]+)_([0-9]+)$} $master_name -> prefix enable base drive]} {
     return ""
