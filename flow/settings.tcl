@@ -315,7 +315,12 @@ set scan_tree_fanout 24
 set scan_tree_buffer sky130_fd_sc_hd__buf_8
 
 # routing
-set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+# At adjustments of 0.6, 0.45, 0.2 and 0.15 the first global route overflowed
+# by 11,372 tracks, nine tenths of it on the horizontal layers in the row
+# channels, while met4 carried a quarter of its tracks and every edge still
+# had free tracks (run route_11). These values follow the measured use, and the
+# detailed router still finishes clean (run route_12).
+set route_layer_adjustments {met1 0.4 met2 0.35 met3 0.05 met4 0.05}
 set antenna_ratio_margin 30
 set route_setup_wns_limit [setting_from_env FLOW_ROUTE_SETUP_LIMIT -0.2]
 set route_time_limit 5400
