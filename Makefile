@@ -186,6 +186,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 
 # the synthesized netlist alone
 equiv-synth: $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(EQUIV_DIR)
 	$(EQUIV) $(EQUIV_DIR)/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(TOP) $(SOURCES) > $(EQUIV_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/synth.log; exit 1; }
 	@tail -3 $(EQUIV_DIR)/synth.log
