@@ -10,7 +10,8 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 $(shell test -d $(BUILD) || { rm -f $(BUILD); mkdir -p $(BUILD); })
 
 # design description
-design = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(map(str, eval(sys.argv[1], {}, {"d": d}))))' '$(1)')
+DESIGN := design.json
+design = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN)")); print(" ".join(map(str, eval(sys.argv[1], {}, {"d": d}))))' '$(1)')
 SOURCES := $(call design,d["files"])
 INCLUDES := $(call design,d["inc"])
 DEFINES := $(call design,d.get("defines") or [])
@@ -100,7 +101,7 @@ lint: $(LINT)/cells.v $(LINT)/models.vlt
 BENCH := $(BUILD)/sim
 BENCH_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_MODEL)
 
-$(eval $(call stamp,bench,design.json $(SOURCES) $(BENCH_FILES) $(SRAM_MODEL),$(BENCH_TOP) $(PERIOD)))
+$(eval $(call stamp,bench,$(DESIGN) $(SOURCES) $(BENCH_FILES) $(SRAM_MODEL),$(BENCH_TOP) $(PERIOD)))
 
 $(BENCH)/obj/bench: $(BUILD)/stamps/bench
 	@mkdir -p $(BENCH)
@@ -124,7 +125,7 @@ bench: $(BENCH)/obj/bench
 	  else \
 	    echo "bench $$name: FAIL ($$last), see $$log"; failed=$$((failed + 1)); \
 	  fi; \
-	done < <(python3 -c 'import json; [print(p.lstrip("+").replace(" +", ",").replace(" ", ","), p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	done < <(python3 -c 'import json; [print(p.lstrip("+").replace(" +", ",").replace(" ", ","), p) for p in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]'); \
 	echo "$$((runs - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -166,6 +167,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include tests/proofs.mk
+-include eco/eco.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.
