@@ -299,7 +299,10 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_s
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.2
 set cts_sink_cluster_size 24
-set cts_sink_cluster_diameter 60
+# A span of 60 um had bound the clusters at about four registers in the
+# channels, with 2,012 leaf buffers for 8,808 sinks. At 100 um the leaves take
+# 899 buffers and the registers' slew stays within the aim (run route_12).
+set cts_sink_cluster_diameter 100
 # Sign-off holds clock pins to 150 ps at tt, and the slow corner that the tree
 # is built at shows about 1.57 times the typical slew (249 ps against 159 ps).
 # The leaves aim at 150 ps at ss and are limited to 200 ps there.
