@@ -33,6 +33,48 @@ from its timing models or from its netlist and SPEF.
      - 40.0 ns (25 MHz)
      - scan shift, each chain on one clock
 
+The clock trees start at the pins, ``cclk`` on the west edge and ``rclk`` on
+the north edge, with a ``clkbuf_16`` beside each pin. The chip must balance
+its own clock to the block's insertion delay below. The mean arrival is that
+of sign-off at each corner; the earliest and latest register arrivals are the
+flow's figures on the same layout (run route_13, extracted with the corner's
+rules and the 5% derate), and the typical corner has no such figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival (ns)
+     - earliest to latest register (ns)
+   * - ``cclk``
+     - ss_100C_1v60
+     - 4.81
+     - 4.41 to 5.18
+   * - ``cclk``
+     - tt_025C_1v80
+     - 2.68
+     -
+   * - ``cclk``
+     - ff_n40C_1v95
+     - 1.78
+     - 1.61 to 1.88
+   * - ``rclk``
+     - ss_100C_1v60
+     - 1.52
+     - 1.37 to 1.65
+   * - ``rclk``
+     - tt_025C_1v80
+     - 0.85
+     -
+   * - ``rclk``
+     - ff_n40C_1v95
+     - 0.57
+     - 0.50 to 0.62
+
+Sign-off measures 0.30 ns of skew between the registers of ``cclk`` that
+share a path and 0.17 ns between the registers of each port group.
+
 The port budgets of the interface are met against the mean clock arrival of
 each port group's registers, as the sign-off command measures them, so the
 chip must deliver ``cclk`` and ``rclk`` to the block's clock pins with its own
@@ -51,6 +93,20 @@ the pins comes on top of it.
 
 Signals use met1 to met4 only. Met5 over the block carries the block's
 straps, and the chip must not route over it.
+
+Fill
+====
+
+The block carries no metal fill and no diffusion or poly fill beyond the fill
+cells in its rows, and its sign-off judged no density rule. The chip's fill
+must therefore cover the block like the rest of the die, on li1 and met1 to
+met5, so that the chip meets the kit's density rules over every window that
+the block touches. Inside the eight SRAM footprints the macros' own layout
+stands and no fill may be added on the layers that they use. Elsewhere the
+chip's fill keeps the kit's spacing to the block's wires and to the met5
+straps and their pins at the west and east edges. Fill adds coupling to the
+block's nets, and the sign-off timing was extracted without it, so the chip's
+timing run should be extracted with its fill in place.
 
 Test
 ====

@@ -84,10 +84,60 @@ synchronizers and clock gates count in the unit that holds them. The flat
 synthesis counts 43,755 cells at TAPS = 3 and 45,629 at TAPS = 4, so the next
 tap adds about 1,900 cells to the two banks together. Neither value reaches the
 target of about 39,000 placed cells with spares, mainly because the return
-carrier datapath takes about 14,300 cells against the 5,500 estimated. Placed
-with spares and repair buffers, the design has 68,212 cells without taps, and
-74,196 once routed with its clock tree, hold buffers and antenna diodes (run
-route_10).
+carrier datapath takes about 14,300 cells against the 5,500 estimated.
+
+The routed layout counts 75,505 cells without fill and taps (run route_13),
+and that is the block's size. The kinds below are counted by
+``scripts/count_cells.tcl`` from the names that the flow gives the cells it
+adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - kind
+     - cells
+     - area (um2)
+   * - synthesized logic and registers, as scan flops
+     - 40,066
+     - 520,709
+   * - setup repair (buffers and gates of timing repair)
+     - 24,665
+     - 149,990
+   * - spares and their ties
+     - 4,908
+     - 47,911
+   * - slew, load and wire repair
+     - 2,280
+     - 17,679
+   * - clock tree
+     - 1,561
+     - 23,700
+   * - hold buffers
+     - 1,444
+     - 5,892
+   * - scan enable tree
+     - 383
+     - 3,363
+   * - SRAM pin buffers
+     - 104
+     - 2,082
+   * - antenna repair
+     - 52
+     - 268
+   * - port buffers
+     - 42
+     - 315
+   * - total
+     - 75,505
+     - 771,910
+
+The setup repair is mostly the buffering that timing-driven placement adds to
+the long channel wires at its first pass. Without it the placed setup slack
+fell from -0.80 to -2.16 ns (run route_12b), so it stays. Hold buffers fell
+from 2,507 to 1,444 once the scan chains were put in order by clock leaf after
+the tree, and clock tree cells from 2,377 to 1,561 with leaf clusters of
+100 um.
 
 Notation
 ========
@@ -577,8 +627,8 @@ pins (``addr0``, ``wmask0``), where its setup and hold tables end. No cell of
 the kit reaches that at ss. The routed load of such a pin is 10 to 11 fF, its
 own capacitance and 14 to 23 um of wire from the first row outside the 10 um
 halo. At that load a ``buf_12`` gives 0.051 to 0.058 ns at its output for input
-slews up to 0.4 ns, the lowest of the kit's buffers, and 0.058 to 0.067 ns
-reach the pin through the wire (run route_12, extracted at ss). Each of these
+slews up to 0.4 ns, the lowest of the kit's buffers, and at most 0.070 ns
+reaches the pin through the wire (run route_13, extracted at ss). Each of these
 104 pins is therefore driven by a ``buf_12`` of its own in the first row
 beside it, which no repair changes, and the pins are held to 0.07 ns. The limit
 stands in the copy of the timing view that the flow and sign-off read, since a
@@ -877,7 +927,7 @@ which is the growth that the routed layout showed, and estimates the spares and 
 outline they depend on. It then solves for a 1.6:1 die at 46% and rounds the
 die up to whole rows and sites.
 
-.. list-table:: As built (run route_10, TAPS = 3)
+.. list-table:: As built (die from run route_10, layout of run route_13, TAPS = 3)
    :header-rows: 1
    :widths: 55 45
 
@@ -899,8 +949,10 @@ die up to whole rows and sites.
      - 2,521.72 x 1,572.16 um
    * - area outside macros
      - 1,688,240 um2
-   * - routed standard-cell area, without fill
+   * - routed standard-cell area with taps, without fill (route_10)
      - 772,729 um2, 45.8%
+   * - routed standard-cell area with taps, without fill (route_13)
+     - 797,006 um2, 47.2%
 
 The long side runs west to east along the data flow.
 

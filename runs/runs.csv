@@ -25,3 +25,14 @@ route_09,route,0.078,0.000,0.122,12472,0,3037228
 route_10,route,0.004,0.000,0.143,11372,0,3040307
 route_11,route,0.004,0.000,0.143,11372,0,3040307
 signoff_02,signoff,0.112,,0.124,,0,747633
+route_12a,global_route,0.026,0.000,0.107,4729,,3045604
+route_12b,place_detail,-2.156,-168.757,0.431,,,3007305
+route_12d,route,0.027,0.000,0.123,1269,0,3050573
+route_12c,route,0.095,0.000,0.117,1315,0,
+route_12f,global_route,,,,2539,,
+route_12g,global_route,,,,3916,,
+route_12h,route,0.019,0.000,0.136,1248,0,
+route_12j,global_route,0.428,,,3903,,
+route_12e1,global_route,0.063,0.000,,,,
+route_12,route,0.160,0.000,0.129,5151,0,
+route_13,route,0.597,0.000,0.117,4784,0,3067746
