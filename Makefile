@@ -212,7 +212,7 @@ signoff: all lint bench gds handoff
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-ci: signoff-ci synth $(CI_FLOW_TARGETS) equiv early
+ci: signoff-ci synth $(CI_FLOW_TARGETS) equiv early a1-lint
 
 versions:
 	@$(TOOL_VERSIONS)
