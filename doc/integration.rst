@@ -94,6 +94,23 @@ the pins comes on top of it.
 Signals use met1 to met4 only. Met5 over the block carries the block's
 straps, and the chip must not route over it.
 
+Stepping A1
+===========
+
+A1 is a metal-only change of A0: the same cells in the same places, the same
+ports, pins, outline and clock tree, with only mcon, met1 to met4 and the
+vias between them changed. Its hand-off views are built the same way from the
+A1 layout, and integration can swap them for A0's without touching the floorplan
+of the chip.
+
+Nothing changes at the ports. Two behaviours of the registers change, as the
+*IF Cable Multiplexer Interface* gives them. While a return carrier's pilot
+alarm is raised, its gain and slope hold their values (``RX_CONFIG.freeze_gs``
+still freezes them as in A0). ``STICKY`` bit 31 (``tx_clip``) is set when a
+DAC sample saturates and cleared by writing one, where A0 reads 0. Software
+can tell the steppings apart by that bit only after a clip, since the
+identification register is the same in both.
+
 Fill
 ====
 
@@ -145,8 +162,8 @@ this section pass.
      - ``ifmux_pg.v``
      - ``write_verilog -include_pwr_gnd``, every cell kept
    * - timing models
-     - ``ifmux_<corner>.lib``
-     - ``write_timing_model``, one session for each corner
+     - ``ifmux_func_<corner>.lib``, ``ifmux_shift_<corner>.lib``
+     - ``write_timing_model``, one session for each mode and corner
    * - parasitics
      - ``ifmux_<corner>.spef``
      - ``extract_parasitics`` with the corner's rules, then ``write_spef``
@@ -156,12 +173,16 @@ this section pass.
    * - functional constraints, resolved
      - ``ifmux_func_plain.sdc``
      - ``write_sdc`` in the typical session
+   * - spare-cell map
+     - ``ifmux_spares.csv``
+     - every spare with its cell, kind, place and state (``free``, ``used``
+       or ``tie``); the A1 map adds the change that took each used spare
    * - manifest
      - ``manifest.sha256``
      - sha256 of every view and of the routed database
 
-Each corner is written in a session of its own, with only its cell library
-and the SRAM's typical view loaded. With several corners in one session, the
+Each corner and mode is written in a session of its own, with only its cell
+library and the SRAM's typical view loaded. With several corners in one session, the
 fast model takes the slow corner's clock-to-output, which hides hold misses
 at the top.
 
@@ -185,11 +206,14 @@ Every port net carries its port's name in the netlists, the SPEF and the
 SDC. An inner net that held a port's name is called ``net_<port>`` (for
 example ``net_reg_wdata_13_``), so these names differ from the routed DEF.
 
-The models describe the functional mode, so ``scan_en`` and ``scan_mode``
-have no arcs. They are written without a driving cell on ``cclk`` and
+The functional models hold ``scan_en`` and ``scan_mode`` at 0 and the shift
+models hold them at 1 with both clocks at 25 MHz, each by the case analysis
+of its mode's constraints, so neither has arcs on these two pins. They are written without a driving cell on ``cclk`` and
 ``rclk``, because the model would count that cell into every arc and the top
-adds its own driver. They carry no on-chip variation derate, and the top
-applies its own. The SRAM has a typical view only, so its paths are timed at
+adds its own driver. They do not carry the specification's 5% on-chip
+variation derate, and the top must apply it to the block's arcs as to its
+own cells. A model written from the constraints without their derate lines
+is identical, so the arcs hold none. The SRAM has a typical view only, so its paths are timed at
 typical in every model, and figures that rest on them are estimates. Path
 exceptions that name ``-through`` or ``-to`` are left out of the models. In
 the functional constraints they cover only paths between registers (the SRAM

@@ -31,10 +31,14 @@ endef
 HANDOFF_GDS := $(HANDOFF_DIR)/$(TOP).gds
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_NETLISTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_SPEFS := $(HANDOFF_LIBS:.lib=.spef)
+HANDOFF_FUNC_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_func_$(corner).lib)
+HANDOFF_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
+HANDOFF_LIBS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_SPARES := $(HANDOFF_DIR)/$(TOP)_spares.csv
 HANDOFF_SDCS := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_DIR)/$(TOP)_func_plain.sdc
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+  $(HANDOFF_SPARES)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.sha256
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-timing handoff-sdc handoff-check
@@ -59,19 +63,34 @@ $(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(BUILD)/stamps/handoff-layout $(HANDOFF_S
 # timing
 # write_timing_model counts the clock port's driving cell into every arc, and
 # the top adds its own, so the model is written without one on the clocks.
-$(HANDOFF_WORK)/$(TOP)_func_model.sdc: constraints/$(TOP)_func.sdc
+$(HANDOFF_WORK)/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	sed -e 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
 	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@ \
 	  || { echo "handoff: no set_driving_cell on all inputs in $<"; rm -f $@; exit 1; }
 
-# each corner in a session of its own
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func_%.sdc: $(BUILD)/stamps/handoff-timing \
+# each corner and mode in a session of its own; the functional session extracts
+# the corner's parasitics, and the shift session reads them
+$(HANDOFF_DIR)/$(TOP)_func_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_WORK)/$(TOP)_func_%.sdc: $(BUILD)/stamps/handoff-timing \
     $(HANDOFF_SOURCE)/final.odb $(HANDOFF_WORK)/$(TOP)_func_model.sdc $(SRAM_FLOW_LIB)
-	$(call handoff_session,flow/handoff_timing.tcl,HANDOFF_CORNER=$*,timing_$*)
-	$(call handoff_expect,$(HANDOFF_DIR)/$(TOP)_$*.lib,^library ($(TOP)_$*))
+	$(call handoff_session,flow/handoff_timing.tcl,HANDOFF_CORNER=$* HANDOFF_MODE=func,timing_func_$*)
+	$(call handoff_expect,$(HANDOFF_DIR)/$(TOP)_func_$*.lib,^library ($(TOP)_func_$*))
 	$(call handoff_expect,$(HANDOFF_DIR)/$(TOP)_$*.spef,^\*D_NET )
 	$(call handoff_expect,$(HANDOFF_WORK)/$(TOP)_func_$*.sdc,^create_clock )
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(BUILD)/stamps/handoff-timing $(HANDOFF_SOURCE)/final.odb \
+    $(HANDOFF_WORK)/$(TOP)_shift_model.sdc $(HANDOFF_DIR)/$(TOP)_%.spef $(SRAM_FLOW_LIB)
+	$(call handoff_session,flow/handoff_timing.tcl,HANDOFF_CORNER=$* HANDOFF_MODE=shift,timing_shift_$*)
+	$(call handoff_expect,$@,^library ($(TOP)_shift_$*))
+
+# spare cells: every spare, its kind, place and state
+HANDOFF_SPARE_MAP ?=
+$(HANDOFF_SPARES): $(HANDOFF_SOURCE)/final.def $(HANDOFF_SPARE_MAP) scripts/check_spares.tcl $(SRAM_LEF) $(CELL_LEF)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	if [ -n "$(HANDOFF_SPARE_MAP)" ]; then cp $(HANDOFF_SPARE_MAP) $@; else \
+	  CHECK_LAYOUT=$(HANDOFF_SOURCE)/final.def CHECK_SPARE_MAP=$@ nice $(PNR) scripts/check_spares.tcl \
+	    > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }; fi
+	$(call handoff_expect,$@,^instance)
 
 # constraints
 $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
@@ -95,7 +114,8 @@ $(HANDOFF_CHECK): $(HANDOFF_VIEWS) scripts/check_handoff_views.tcl scripts/check
 	  || { tail -20 $@.part; exit 1; }
 	@grep -q '^HANDOFF VIEWS PASS' $@.part || { tail -20 $@.part; echo "handoff: view check ended early"; exit 1; }
 	@if grep -E '^Warning.*\.spef line' $@.part; then echo "handoff: the SPEF does not fit the netlist"; exit 1; fi
-	python3 scripts/check_handoff_corners.py $(HANDOFF_LIBS) >> $@.part || { tail -5 $@.part; exit 1; }
+	python3 scripts/check_handoff_corners.py $(HANDOFF_FUNC_LIBS) >> $@.part || { tail -5 $@.part; exit 1; }
+	python3 scripts/check_handoff_corners.py $(HANDOFF_SHIFT_LIBS) >> $@.part || { tail -5 $@.part; exit 1; }
 	@tail -2 $@.part
 	mv $@.part $@
 
@@ -110,6 +130,7 @@ handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)
 handoff-netlist: $(HANDOFF_NETLISTS)
 handoff-timing: $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+handoff-spares: $(HANDOFF_SPARES)
 handoff-sdc: $(HANDOFF_SDCS)
 handoff-check: $(HANDOFF_CHECK)
 handoff: $(HANDOFF_MANIFEST)

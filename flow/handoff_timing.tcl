@@ -8,6 +8,7 @@ set corner_views [dict create \
   tt_025C_1v80 [list $typical_lib $extraction_rules_typical] \
   ff_n40C_1v95 [list $fast_lib $extraction_rules_fast]]
 set corner [setting_from_env HANDOFF_CORNER tt_025C_1v80]
+set mode [setting_from_env HANDOFF_MODE func]
 lassign [dict get $corner_views $corner] corner_lib corner_rules
 
 # One corner a session: with several loaded, the fast model takes the slow
@@ -18,16 +19,20 @@ read_handoff_layout
 
 # parasitics
 set spef $handoff_dir/${top}_$corner.spef
-extract_parasitics -ext_model_file $corner_rules
-write_spef $spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $corner_rules
+  write_spef $spef
+}
 read_spef $spef
 
 # constraints
 # The register for each port budget is chosen on the extracted wires, so the
 # SDC is read after them.
 set ::clock_tree_built 1
-read_sdc $work_dir/${top}_func_model.sdc
-write_sdc -no_timestamp $work_dir/${top}_func_$corner.sdc
+read_sdc $work_dir/${top}_${mode}_model.sdc
+if {$mode eq "func"} {
+  write_sdc -no_timestamp $work_dir/${top}_func_$corner.sdc
+}
 
 # timing at this corner
 report_checks -path_delay max -format end -group_path_count 1
@@ -35,4 +40,4 @@ report_checks -path_delay min -format end -group_path_count 1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner $handoff_dir/${top}_${mode}_$corner.lib

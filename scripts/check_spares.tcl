@@ -66,8 +66,38 @@ array set flop_count {}
 set gates 0
 set flops 0
 set instances 0
+# a spare is free while every input that carries its function is tied by a
+# spare tie; a flop's clock, scan data and scan enable belong to the tree and
+# the chain
+proc spare_state {inst kind} {
+  if {$kind eq "tie"} {
+    return tie
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$kind eq "flop" && [[$iterm getMTerm] getName] ni {D RESET_B SET_B}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match $::spare_prefix*_tie [[$driver getInst] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      return used
+    }
+  }
+  return free
+}
+
 set map [open $spare_map w]
-puts $map "instance,master,kind,x_um,y_um,dont_touch"
+puts $map "instance,master,kind,x_um,y_um,dont_touch,state"
 # Instances are the cells with a function. Fill, tap, decap and antenna
 # diodes are left out, or the fill of the routed layout would count twice over.
 foreach inst [$block getInsts] {
@@ -88,7 +118,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  puts $map [format "%s,%s,%s,%.3f,%.3f,%d" [$inst getName] [$master getName] $kind $x $y [$inst isDoNotTouch]]
+  puts $map [format "%s,%s,%s,%.3f,%.3f,%d,%s" [$inst getName] [$master getName] $kind $x $y [$inst isDoNotTouch] \
+    [spare_state $inst $kind]]
   if {$kind eq "tie"} {
     continue
   }
