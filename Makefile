@@ -168,6 +168,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include flow/handoff.mk
 -include tests/proofs.mk
 -include eco/eco.mk
+-include tests/a1_mutants/a1_mutants.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.

@@ -539,7 +539,9 @@ Registers
    * - write one to a ``STICKY`` bit in the cycle of a new event for it
      - The bit stays set. Bits written 0 are unchanged. A write to bit 31 is
        ignored in A0.
-   * - write one to ``STICKY`` bit 31 in the cycle of a DAC saturation (A1)
+   * - write one to ``STICKY`` bit 31 in the cycle in which ``dac_sat0`` or
+       ``dac_sat1`` is 1, one cycle before the clipped sample is on the DAC
+       pins (A1)
      - ``tx_clip`` stays set.
    * - write zero to ``STICKY`` bit 31 while ``tx_clip`` is set (A1)
      - ``tx_clip`` stays set.

@@ -263,6 +263,10 @@ positive-frequency image of bin ``b``, and a tone above the bin centre turns
 ``z`` counter-clockwise from block to block (a tone a quarter of the carrier
 rate above the centre multiplies ``z`` by +j each block). A full-scale real tone
 at the bin centre, ``b / 16 * 165 MHz``, gives ``|z|`` of about 8188.
+With TAPS = 3 each component of ``z`` lies within 10,736 of 0 before the
+saturation, for any ADC input, and the reference model asserts this bound on
+each block. The value before the saturation therefore stays at least 32 away
+from -32768, a margin that the reference model asserts as well.
 
 The bin of a block is the value of ``RX_CONFIG.bin`` sampled once when the
 block starts in the transform, in the cycle in which its pair 0 reaches it
@@ -337,7 +341,11 @@ carriers.
 1. LO leakage. ``d = d_acc >>> 10`` per component, and ``w = sat16(z - d)``.
    Unless ``freeze_lo_net`` is set,
    ``d_acc = sat26(d_acc + ((w <<< 10) >>> dstep))``, with ``dstep`` 0 to 15.
-   The new ``d_acc`` is used from block ``m + 1``.
+   The new ``d_acc`` is used from block ``m + 1``. Because ``d`` only moves
+   toward ``z``, it keeps the bound of 10,736 at TAPS = 3, which the reference
+   model asserts on each block. ``d_acc + (w <<< 10)`` then stays inside
+   ``[-2^25, 2^25 - 1]``, so the ``sat26`` never acts, and the reference model
+   asserts this sum too.
 
 2. Tilt. ``e_re = sat16(w_re - rnd(k * wp_im, 14))`` and
    ``e_im = sat16(w_im + rnd(k * wp_re, 14))``, which is ``e = w + j k w'``
@@ -854,8 +862,10 @@ Transmit clip flag
 ------------------
 
 In A1 ``STICKY`` bit 31 (``tx_clip``) is set at the clock edge at which
-``dac_sat0`` or ``dac_sat1`` is 1, so a read in the cycle after a clipped
-sample is on ``dac_data0`` or ``dac_data1`` returns it set. It stays set until
+``dac_sat0`` or ``dac_sat1`` is 1. These nets lead the DAC output register by
+one cycle, so a read in the cycle in which a clipped sample is on
+``dac_data0`` or ``dac_data1`` already returns the flag set, and a clearing
+write meets the saturation when it falls in the cycle before. It stays set until
 a write to ``STICKY`` with bit 31 at 1. A write with bit 31 at 0 leaves it. A
 saturation in the cycle of a clearing write wins, so the bit stays set. The
 bit is a ``cclk`` register, so ``crst_n`` clears it and ``rrst_n`` leaves it.

@@ -40,7 +40,9 @@ $(A1_DIR)/patch-tb.log: $(BUILD)/stamps/a1-tb
 
 # A1 design description
 # eco/a1_bench_runs.txt holds one bench run a line, as the plusargs of a run in design.json (+test=NAME +seed=2).
-# Blank lines and lines that begin with # are skipped. Its runs follow the A0 runs.
+# Blank lines and lines that begin with # are skipped. Its runs follow the A0 runs, and a line that begins with
+# - takes the run after it out of the A0 runs. The bench is built with IFMUX_A1, which selects stepping A1 in the
+# reference model for every run.
 A1_RUNS := $(wildcard eco/a1_bench_runs.txt)
 
 $(eval $(call stamp,a1-design,design.json $(A1_RUNS),$(A1_DIR)))
@@ -51,7 +53,11 @@ $(A1_DIR)/design.json: $(BUILD)/stamps/a1-design
 	  text = open("design.json").read().replace("\"rtl/", "\"$(A1_DIR)/rtl/").replace("\"tb/", "\"$(A1_DIR)/tb/"); \
 	  design = json.loads(text); \
 	  lines = [line.strip() for name in sys.argv[1:] for line in open(name)]; \
-	  design["bench"]["plusargs"] += [line for line in lines if line and not line.startswith("#")]; \
+	  lines = [line for line in lines if line and not line.startswith("#")]; \
+	  dropped = [line[1:].strip() for line in lines if line.startswith("-")]; \
+	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if run not in dropped]; \
+	  design["bench"]["plusargs"] += [line for line in lines if not line.startswith("-")]; \
+	  design["bench"]["defines"] = (design["bench"].get("defines") or []) + ["IFMUX_A1"]; \
 	  print(json.dumps(design, indent=2))' $(A1_RUNS) > $@
 
 a1-tb: $(A1_DIR)/patch-tb.log $(A1_DIR)/design.json
