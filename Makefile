@@ -169,6 +169,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include tests/proofs.mk
 -include eco/eco.mk
 -include tests/a1_mutants/a1_mutants.mk
+-include eco/eco_layout.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.
@@ -207,10 +208,12 @@ signoff-ci:
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: all lint bench gds handoff
+signoff: all lint bench gds handoff a1-signoff-inputs
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-a1 || status=1; \
+	$(MAKE) -k a1-own-checks || status=1; \
 	exit $$status
 
 ci: signoff-ci synth $(CI_FLOW_TARGETS) equiv early a1-lint

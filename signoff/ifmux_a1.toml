@@ -1,0 +1,176 @@
+include = "signoff/ifmux.limits.toml"
+design = "build/a1/design.json"
+
+[files]
+synth = "build/a1/synth/ifmux.v"
+def = "build/a1/pnr/final.def"
+gds = "build/a1/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ifmux_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifmux_shift.sdc"]
+
+# The copies of the kit's views that the flow reads: the LEF with antenna gate areas, and the typical timing
+# view with the slew limit of port 0's address and mask pins at 0.07 ns in place of 0.04 ns. No cell of the kit
+# reaches 0.04 ns at ss; a buf_12 in the first row beside each pin reaches 0.07 ns with the routed load
+# (specification, section Delay lines). Port 1's address is tied low and never switches, so it takes the macro's
+# default of 0.5 ns. Only these limits differ from the kit's view.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["tb/sram_model.sv"]
+
+# port budgets that the specification leaves to the constraints
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "cclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rclk"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "crst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rrst_n"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# the functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 4.8]
+load_ff = 10
+
+[[timing.port]]
+name = "car_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["crst_n", "rrst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every flop's reset from its pin and changes it only between shifts"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request"]
+reason = "four-phase request from rclk, taken by a two-flop synchronizer on cclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge"]
+reason = "four-phase acknowledge from cclk, taken by a two-flop synchronizer on rclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_we", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.read_hold"]
+reason = "holding registers loaded only while the handshake is idle; the cclk access follows the synchronized request and the rclk read data load follows the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains after placement, and scan_en at 0 gives the functional netlist"
+
+[power]
+workload = "test=workload"
+
+# code that the built design cannot reach
+[[coverage.exclude]]
+module = "ifmux_coeffs_pkg"
+text = ["4: return PROTOTYPE_4", "5: return PROTOTYPE_5", "default: return 0"]
+reason = "The design is built with TAPS = 3, so the filter banks take only the arm for 3. The arms for 4 and 5 serve the other builds that the specification allows, and the default arm lies outside its range of 3 to 5."
+
+[[coverage.exclude]]
+module = "rx_carrier"
+text = ["value[31:25] == {7{value[31]}}", "26'h2000000 : 26'h1ffffff"]
+reason = "The clamp of the leakage integrator is never taken. With the built coefficients the bin transform output z never exceeds 10,736 in magnitude for any ADC input, the estimate d only moves toward z and keeps that bound, and so d_acc + (w <<< 10) with w = sat16(z - d) stays inside 2^25 in every cycle."
+
+# metal-only change of A0's final layout
+# layers names the layers that must stay as they are; the change may alter mcon, met1 to met4 and the vias
+# between them. li1 is left out, because this check counts each new mcon via at a cell pin as a change of
+# li1, although the via's li1 lies inside the pin. make a1-xor holds li1 and the other base layers by area.
+[frozen]
+start = "build/a1/pnr/start.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via4", "met5"]
+reason = "stepping A1 rewires spare cells of A0 and nothing else, and may change only mcon, met1 to met4 and the vias between them"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the change's own checks, each on a damaged copy of its layout
+[[fault]]
+name = "moved_cell"
+build = "python3 tests/faults/move_cell.py build/a1/pnr/final.gds"
+command = "make a1-xor"
+says = "check_layer_xor: FAIL"
+needs = ["build/a1/pnr/start.gds", "build/a1/pnr/final.gds"]
+
+[[fault]]
+name = "thirty_first_gate"
+build = "python3 tests/faults/take_spares.py --def build/a1/pnr/final.def --map build/a1/pnr/reports/spare_map.csv --change hold --kind gate --count 31"
+command = "make a1-spares"
+says = "takes 31 spare gates"
+needs = ["build/a1/pnr/start.def", "build/a1/pnr/final.def", "build/a1/pnr/reports/spare_map.csv"]
+
+[[fault]]
+name = "second_flop"
+build = "python3 tests/faults/take_spares.py --def build/a1/pnr/final.def --map build/a1/pnr/reports/spare_map.csv --change clip --kind flop --count 2"
+command = "make a1-spares"
+says = "takes 2 spare flops"
+needs = ["build/a1/pnr/start.def", "build/a1/pnr/final.def", "build/a1/pnr/reports/spare_map.csv"]
