@@ -8,7 +8,9 @@ from a second reading of the corrected plan. Each of them held for the plan and
 is fixed in the design as the *IF Cable Multiplexer Specification* describes.
 A testbench run is named by its test (``+test=workload`` runs the workload
 run). Sign-off's bench check runs all twelve runs, on the RTL and on both
-netlists, and its power check the workload run alone. Placement runs are named as in the run records. The table names each
+netlists, and its power check the workload run alone. The stepping A1 bench
+keeps ten of them, drops the second seeds of the bins and reset_converter runs,
+and adds the pilot_hold and clip runs. Placement runs are named as in the run records. The table names each
 cover, not its present result.
 
 .. list-table::
@@ -66,7 +68,11 @@ cover, not its present result.
        loop scales the measured power by ``g^2``, and the hold never stops the
        detectors or the alarm.
      - loops run (pilots muted and restored, 9 dB level step, loops resume
-       and converge after the alarm clears), A1 bench (not built yet)
+       and converge after the alarm clears), and in the A1 bench the
+       pilot_hold run (``g`` and ``k`` held bit for bit while the alarm is
+       raised, mute and restore in alternating pairs of windows with the
+       gain inside its band, a 9 dB step that raises no alarm and that the
+       gain makes up, loops settling after the pilots return)
    * - R5
      - One freeze net per carrier covers all three loops, so the A1 hold stops
        the LO-leakage loop too. The requirement does not ask for that, and an
@@ -75,8 +81,9 @@ cover, not its present result.
      - medium
      - Two freeze nets per carrier, ``freeze_lo_net`` and ``freeze_gs_net``.
        A1 gates only ``freeze_gs_net``.
-     - loops run (each freeze alone), A1 equivalence check and A1 bench with
-       ``d`` tracking while the alarm is raised (not built yet)
+     - loops run (each freeze alone), the A1 pilot_hold run (the leakage
+       estimate follows an offset step during the hold), and the equivalence
+       of the A1 layout netlist with the patched RTL (``make a1-equiv``)
    * - R6
      - A block reaches the bin transform four cycles after its first samples,
        so a bin change at a frame boundary uses the old twiddles for one half
@@ -137,7 +144,9 @@ cover, not its present result.
      - high
      - The alarm is updated at the dump first. The loop update is applied one
        carrier turn later, gated by ``freeze_gs_net`` as sampled in that turn.
-     - loops run, A1 bench (not built yet)
+     - loops run, and the A1 pilot_hold run, in which the model applies the
+       update one turn after the dump, gated by the freeze net as sampled
+       then, and the bench compares ``g`` and ``k`` with it at every dump
    * - R12
      - ``crst_n`` clears the ``cclk`` acknowledge while ``reg_ack`` is high.
        The synchronized acknowledge falls early, the host still holds
@@ -170,4 +179,8 @@ cover, not its present result.
      - synthesis, which keeps every register and reports a kept net missing
        from the netlist (the report does not stop the build), and the
        saturation run (``STICKY`` bit 31 read as 0 under full-scale transmit
-       input, though the run does not check that both DAC lanes clip)
+       input, though the run does not check that both DAC lanes clip), and in
+       the A1 bench the clip run (the flag set from each DAC lane alone,
+       sticky, cleared by a write of one and not of zero, a saturation meeting
+       a clearing write, each reset alone and in mid-traffic); the A1 change
+       takes one spare flop (``make a1-spares``)
