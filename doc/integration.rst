@@ -99,9 +99,12 @@ Stepping A1
 
 A1 is a metal-only change of A0: the same cells in the same places, the same
 ports, pins, outline and clock tree, with only mcon, met1 to met4 and the
-vias between them changed. Its hand-off views are built the same way from the
-A1 layout, and integration can swap them for A0's without touching the floorplan
-of the chip.
+vias between them changed. ``make a1-handoff`` builds its views by the rules
+of the section below from the A1 layout into ``build/a1/handoff``, with the
+same file names, and integration can swap them for A0's without touching the
+floorplan of the chip. The spare flop that holds the clip flag was already a
+sink of its ``cclk`` leaf in A0, so the clock trees and the insertion delays
+above are those of A1 too.
 
 Nothing changes at the ports. Two behaviours of the registers change, as the
 *IF Cable Multiplexer Interface* gives them. While a return carrier's pilot
