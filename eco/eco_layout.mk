@@ -94,7 +94,7 @@ a1-equiv: a1-synth $(A1_EQUIV)/layout.v
 
 # hand-off views of A1, made by the rules of A0's from the changed layout and its spare map
 A1_HANDOFF := $(BUILD)/a1/handoff
-.PHONY: a1-handoff a1-own-checks a1-signoff-inputs
+.PHONY: a1-handoff a1-own-checks a1-layout-checks a1-signoff-inputs
 
 a1-handoff: $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.gds
 	+$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(A1_LAYOUT) HANDOFF_DIR=$(A1_HANDOFF) \
@@ -102,4 +102,10 @@ a1-handoff: $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.gds
 
 a1-signoff-inputs: a1-tb a1-synth a1-eco a1-handoff
 
-a1-own-checks: a1-xor a1-spares a1-equiv
+# A0's own checks of the layout on A1's, in a folder of their own. The scan chains are A0's, since the change
+# keeps every scan connection. The bench figures are left to the A1 bench of sign-off.
+a1-layout-checks: $(A1_LAYOUT)/final.def
+	+$(MAKE) --no-print-directory -k check-scan check-xprop check-port-clocks check-final-floorplan check-final-spares \
+	  CHECKS=$(BUILD)/a1/checks CHECK_DEF=$(A1_LAYOUT)/final.def
+
+a1-own-checks: a1-xor a1-spares a1-equiv a1-layout-checks
