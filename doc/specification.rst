@@ -1224,10 +1224,14 @@ Status
 
 The RTL is frozen at commit 79b39ed, with TAPS = 3. From the freeze on, the
 outline is fixed at a die of 2,532.76 x 1,583.04 um, and an RTL change needs
-a reason from a report, a review finding or a failing test. The design is
-routed and streamed to GDS (run route_11), and the whole sign-off run
-signoff_02 on that layout gave SIGNOFF PASS, with the project's own checks
-passing. The re-pipelining proof of the inverse transform does not decide
-yet. Figures that rest on the SRAM's typical-only view are estimates.
-The spare grid as built is 45 um in the open slot, with several lines in
-each channel wider than 92 um.
+a reason from a report, a review finding or a failing test. The final layout
+of stepping A0 is run route_13, and stepping A1 is the metal-only change of it
+that run eco_a1 makes from spares (28 gates for the pilot-loss hold, 25 gates
+and one flop for the clip flag). The results of the whole sign-off of both
+steppings are given in the README with the commit of their run. The
+re-pipelining proof of the inverse transform decides by the stage method.
+Figures that rest on the SRAM's typical-only view are estimates. The spare
+grid as built is 45 um in the open slot, with several lines in each channel
+wider than 92 um. The first global route of route_13 overflows its adjusted
+capacity in the crossing of the east column channel with the southern row
+channel, and the A1 relays detour there.
