@@ -13,7 +13,7 @@
    // register map
    localparam int ADDR_ID          = 10'h000;
    localparam int ADDR_CONTROL     = 10'h001;
-@@ -283,6 +290,7 @@
+@@ -288,6 +295,7 @@
      // results of the last steps
      bit [31:0] rx_out [4];
      int dac [16];
@@ -21,7 +21,7 @@
      bit ambiguous_stimulus;
  
      function new(int taps);
-@@ -354,7 +362,10 @@
+@@ -359,7 +367,10 @@
          fill_vague[l] = 0;
          line_hash[l] = 0;
        end
@@ -33,7 +33,7 @@
        rx_index = 0;
        tx_index = 0;
        ambiguous_stimulus = 0;
-@@ -405,6 +416,7 @@
+@@ -410,6 +421,7 @@
  
      function bit same_state(ifmux_model other);
        if (applied != other.applied || rx_out != other.rx_out || dac != other.dac) return 0;
@@ -41,7 +41,7 @@
        if (rx_index != other.rx_index || tx_index != other.tx_index) return 0;
        if (pilot_len != other.pilot_len) return 0;
        if (rx_bin != other.rx_bin || freeze_lo != other.freeze_lo || freeze_gs != other.freeze_gs) return 0;
-@@ -675,7 +687,8 @@
+@@ -700,7 +712,8 @@
            if (apply_now && dump) ambiguous_stimulus = 1;
  
            if (apply_now) begin
@@ -51,7 +51,7 @@
                g[c] = g_new[c];
                k[c] = k_new[c];
              end
-@@ -781,6 +794,7 @@
+@@ -806,6 +819,7 @@
          for (int kk = 0; kk < taps; kk++)
            if (q - kk >= 0) sum += longint'(coeff[s + 16 * kk]) * v_history[(q - kk) % 8][s];
          dac[s] = int'(sat(rnd(sum, 14), 12));
@@ -401,7 +401,7 @@
  
      // 9 dB up again: alarm clears and the loops settle where they were
      group_level[3] = 1.0;
-@@ -2159,6 +2330,406 @@
+@@ -2227,6 +2398,406 @@
      finish_test();
    endtask
  
@@ -808,7 +808,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2171,6 +2742,8 @@
+@@ -2239,6 +2810,8 @@
        "reset_register": test_reset_register();
        "reset_both": test_reset_both();
        "scan_mode": test_scan_mode();

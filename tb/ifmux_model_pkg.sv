@@ -34,6 +34,11 @@ package ifmux_model_pkg;
   localparam int TX_LATENCY_CYCLES = 21;
   localparam bit [23:0] ID_CODE = 24'h49464D;
 
+  // value ranges of the return datapath at TAPS = 3
+  localparam longint Z_LIMIT = 10736;
+  localparam longint Z_CLAMP_MARGIN = 32;
+  localparam longint D_SUM_LIMIT = longint'(1) <<< 25;
+
   // configuration lanes, one per place in the pipeline that samples a field
   localparam int LANE_RX_BIN     = 0;
   localparam int LANE_RX_LOOP    = 1;
@@ -622,14 +627,34 @@ package ifmux_model_pkg;
             sum_re += u[p] * cosine[(bin * p) % 16];
             sum_im += u[p] * sine[(bin * p) % 16];
           end
-          z_re = sat(rnd(sum_re, 16), 16);
-          z_im = sat(rnd(sum_im, 16), 16);
+          z_re = rnd(sum_re, 16);
+          z_im = rnd(sum_im, 16);
+
+          // The coverage exclusion of the leakage clamp and the margin of the bin transform's clamp rest on these
+          // ranges, so the model asserts them in every block, following the reference paper on datapath formal
+          // verification (Section II.3, Corroborating C Specification Model).
+          if (taps == 3)
+            assert (z_re >= -Z_LIMIT && z_re <= Z_LIMIT && z_im >= -Z_LIMIT && z_im <= Z_LIMIT)
+              else $error("model: carrier %0d bin transform output %0d %0d exceeds %0d in block %0d", c, z_re, z_im,
+                          Z_LIMIT, m);
+          assert (z_re >= -32768 + Z_CLAMP_MARGIN && z_im >= -32768 + Z_CLAMP_MARGIN)
+            else $error("model: carrier %0d bin transform output %0d %0d within %0d of -32768 in block %0d", c, z_re,
+                        z_im, Z_CLAMP_MARGIN, m);
+          z_re = sat(z_re, 16);
+          z_im = sat(z_im, 16);
 
           // lo leakage
           d_re = d_acc_re[c] >>> 10;
           d_im = d_acc_im[c] >>> 10;
           w_re = sat(z_re - d_re, 16);
           w_im = sat(z_im - d_im, 16);
+          if (taps == 3)
+            assert (d_re >= -Z_LIMIT && d_re <= Z_LIMIT && d_im >= -Z_LIMIT && d_im <= Z_LIMIT)
+              else $error("model: carrier %0d leakage estimate %0d %0d exceeds %0d in block %0d", c, d_re, d_im,
+                          Z_LIMIT, m);
+          assert (d_acc_re[c] + (w_re <<< 10) >= -D_SUM_LIMIT && d_acc_re[c] + (w_re <<< 10) < D_SUM_LIMIT &&
+                  d_acc_im[c] + (w_im <<< 10) >= -D_SUM_LIMIT && d_acc_im[c] + (w_im <<< 10) < D_SUM_LIMIT)
+            else $error("model: carrier %0d leakage sum d_acc + (w <<< 10) leaves 2^25 in block %0d", c, m);
           if (!freeze_lo[c]) begin
             d_acc_re[c] = sat(d_acc_re[c] + ((w_re <<< 10) >>> dstep[c]), 26);
             d_acc_im[c] = sat(d_acc_im[c] + ((w_im <<< 10) >>> dstep[c]), 26);

@@ -1511,6 +1511,73 @@ module ifmux_tb;
     finish_test();
   endtask
 
+  // return valids at the pins, one entry a frame
+  bit [3:0] rx_valid_at [64];
+
+  always @(negedge cclk)
+    if (running && crst_n && cycle % 8 == 7) rx_valid_at[(cycle / 8) % 64] = rx_valid;
+
+  // A fill is restarted on one return line at a time, and a STATUS read is timed to sample its last cycle. The
+  // read samples in the cycle that ends at the third cclk edge after the rclk edge that accepts it, and each
+  // line's bit must then agree with the valid of the word that the pins show for that cycle.
+  task automatic fill_status_edges();
+    int met [4] = '{0, 0, 0, 0};
+    for (int trial = 0; trial < 64 && (met[0] == 0 || met[1] == 0 || met[2] == 0 || met[3] == 0); trial++) begin
+      int c = trial % 4;
+      int depth = (trial / 4) % 2 == 0 ? 4 : 3;
+      longint first = cycle / 8;
+      longint fill_start = -1;
+      longint last_cycle;
+      realtime accept = 0.0;
+      reg_write(rx_addr(c, RX_DELAY), depth);
+
+      // The first frame whose word of line c leaves invalid. Only frames recorded at an earlier edge are read,
+      // because the entry of the current frame is written at this same edge.
+      while (fill_start < 0) begin
+        do @(negedge cclk); while (cycle % 8 != 7);
+        for (longint f = first; f < cycle / 8 && fill_start < 0; f++)
+          if (!rx_valid_at[f % 64][c]) fill_start = f;
+        if (fill_start < 0 && cycle / 8 > first + 40)
+          fail($sformatf("return line %0d shows no fill after its delay was set to %0d", c, depth));
+      end
+      last_cycle = 8 * (fill_start + depth) + c - 1;
+
+      // an acceptance edge at least 1 ns from every cclk edge, two cycles ahead of the last fill cycle
+      @(negedge cclk);
+      begin
+        realtime rise = $realtime - cclk_high;
+        longint now_cycle = cycle;
+        for (longint k = longint'($ceil(($realtime + 61.0 - rclk_offset) / 40.0)); accept == 0.0; k++) begin
+          realtime rclk_edge = rclk_offset + 40.0 * k;
+          real position = (rclk_edge - rise) / period_ns;
+          longint at = now_cycle + longint'($floor(position));
+          real offset = (position - $floor(position)) * period_ns;
+          if (at + 2 > last_cycle) break;
+          if (at + 2 == last_cycle && offset > 1.0 && offset < period_ns - 1.0) accept = rclk_edge;
+        end
+      end
+
+      if (accept > 0.0) begin
+        bit [31:0] status;
+        #(accept - 60.0 - $realtime);
+        reg_read(ADDR_STATUS, status);
+        if ($realtime - accept - 160.0 > 0.001 || $realtime - accept - 160.0 < -0.001)
+          fail($sformatf("bench: STATUS read accepted at %0.3f ns came back at %0.3f ns", accept, $realtime));
+        for (int line = 0; line < 4; line++) begin
+          bit expected = !rx_valid_at[((last_cycle - line) / 8) % 64][line];
+          if (status[4 + line] !== expected)
+            fail($sformatf("rx_filling[%0d] reads %0b in cycle %0d (fc %0d), the pins show it %s", line,
+                           status[4 + line], last_cycle, last_cycle % 8, expected ? "filling" : "filled"));
+        end
+        met[c]++;
+      end
+      while (cycle < 8 * (fill_start + depth) + 8) wait_cycles(1);
+    end
+    $display("fill ends met by a STATUS read: %0d %0d %0d %0d", met[0], met[1], met[2], met[3]);
+    foreach (met[c])
+      if (met[c] == 0) fail($sformatf("bench: no STATUS read met the last fill cycle of return line %0d", c));
+  endtask
+
   // design review R7: delays, and bin and enable changes through the delay lines
   task automatic test_delay();
     int rx_delays [4] = '{0, 1, 100, 512};
@@ -1575,6 +1642,7 @@ module ifmux_tb;
     reg_write(tx_addr(3, TX_DELAY), 100);
     reg_write(tx_addr(1, TX_DELAY), 1);
     wait_frames(522);
+    fill_status_edges();
     read_all_registers();
     finish_test();
   endtask

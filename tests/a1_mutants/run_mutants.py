@@ -22,7 +22,8 @@ for line in open(table):
 if only:
     mutants = {name: edits for name, edits in mutants.items() if name in only}
 
-runs = [line.strip() for line in open(runs_file) if line.strip() and not line.startswith("#")]
+# lines that begin with - take an A0 run out of the A1 description and are no runs of their own
+runs = [line.strip() for line in open(runs_file) if line.strip() and not line.startswith(("#", "-"))]
 design = json.load(open(os.path.join(a1_dir, "design.json")))
 design["bench"]["plusargs"] = runs
 defines = design["bench"].get("defines") or []
