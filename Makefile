@@ -169,6 +169,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include tests/proofs.mk
 -include eco/eco.mk
 -include tests/a1_mutants/a1_mutants.mk
+-include tests/mutants.mk
 -include eco/eco_layout.mk
 
 # equivalence of the last netlist of the flow with the rtl
