@@ -54,7 +54,12 @@ $(A1_LAYOUT)/ifmux_a1_routed.png: $(A1_LAYOUT)/final.def scripts/layout_picture.
 	  taskset -c $(A1_CPUS) openroad -no_splash -exit scripts/layout_picture.tcl > $(A1_LAYOUT)/picture.log 2>&1 \
 	  || { tail -5 $(A1_LAYOUT)/picture.log; exit 1; }
 
-a1-eco: $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.gds $(A1_LAYOUT)/start.gds $(A1_LAYOUT)/ifmux_a1_routed.png
+# the wires that the change adds, over the outline and the macros
+$(A1_LAYOUT)/ifmux_a1_eco.png: $(A1_LAYOUT)/start.gds $(A1_LAYOUT)/final.gds scripts/eco_picture.py
+	$(a1_python) scripts/eco_picture.py --start $(A1_LAYOUT)/start.gds --layout $(A1_LAYOUT)/final.gds --top $(TOP) --out $@
+
+a1-eco: $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.gds $(A1_LAYOUT)/start.gds $(A1_LAYOUT)/ifmux_a1_routed.png \
+  $(A1_LAYOUT)/ifmux_a1_eco.png
 	@sed -n '/^converter reset/,$$p' $(A1_LAYOUT)/reports/eco_spares.rpt
 
 # The checks read what a1-eco left and rebuild nothing, so that they run alike on a damaged copy.
