@@ -36,3 +36,4 @@ route_12j,global_route,0.428,,,3903,,
 route_12e1,global_route,0.063,0.000,,,,
 route_12,route,0.160,0.000,0.129,5151,0,
 route_13,route,0.597,0.000,0.117,4784,0,3067746
+eco_a1,eco,,,,,0,3067746
