@@ -25,7 +25,7 @@ SRAM_MODEL := tb/sram_model.sv
 
 include tools/tools.mk
 
-.PHONY: all lint bench synth units equiv equiv-synth early ci signoff signoff-ci versions clean FORCE
+.PHONY: all lint bench synth units equiv equiv-synth early ci signoff signoff-ci release versions clean FORCE
 
 all: synth $(or $(FLOW_ALL),$(CI_FLOW_TARGETS)) equiv
 
@@ -215,6 +215,13 @@ signoff: all lint bench gds handoff a1-signoff-inputs
 	$(MAKE) -k own-checks || status=1; \
 	signoff run signoff/$(TOP)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-a1 || status=1; \
 	$(MAKE) -k a1-own-checks || status=1; \
+	exit $$status
+
+# The release bars on both revisions, on what make signoff built; nothing may be open.
+release:
+	status=0; \
+	signoff run signoff/$(TOP).toml --release --out $(BUILD)/release || status=1; \
+	signoff run signoff/$(TOP)_a1.toml --release --out $(BUILD)/release-a1 || status=1; \
 	exit $$status
 
 ci: signoff-ci synth $(CI_FLOW_TARGETS) equiv early a1-lint
