@@ -1228,7 +1228,8 @@ a reason from a report, a review finding or a failing test. The final layout
 of stepping A0 is run route_13, and stepping A1 is the metal-only change of it
 that run eco_a1 makes from spares (28 gates for the pilot-loss hold, 25 gates
 and one flop for the clip flag). The results of the whole sign-off of both
-steppings are given in the README with the commit of their run. The
+steppings and of their release runs are given in the README with the commit
+of each run. The
 re-pipelining proof of the inverse transform decides by the stage method.
 Figures that rest on the SRAM's typical-only view are estimates. The spare
 grid as built is 45 um in the open slot, with several lines in each channel

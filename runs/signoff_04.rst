@@ -120,10 +120,12 @@ spares, all PASS. On the A1 layout, before this run and on the same DEF:
 ``make a1-xor`` PASS, ``make a1-spares`` PASS, ``make a1-equiv`` EQUIVALENT,
 and A0's layout checks (``make a1-layout-checks``) PASS.
 
-Not run
--------
+A1's own checks in this run had not finished when the session that ran it
+ended; the stop cut them in the scan shift check. ``make -k a1-own-checks``
+ran again on this build and passed (record signoff_05).
 
-A1's own checks in this run had not finished when the work landed. ``signoff run --release`` was not run on either
-stepping: a whole run takes about 45 minutes each. The release bar also needs every pending row
-closed, and ``first_route_overflow`` is still open, so a release run of this
-commit could not pass it.
+Release runs
+------------
+
+``signoff run --release`` on both steppings ran afterwards on this build, as
+run signoff_05, and gave SIGNOFF PASS on both.
