@@ -141,3 +141,18 @@ The A1 layout keeps A0's first global route residual in the crossing, and the
 change routes its nets through it with the detours above. The relay chains
 take 42 of the 53 spare gates used, so a later change through the same
 crossing will need the same care.
+
+Free spares after the change
+----------------------------
+
+The spare check (``scripts/check_spares.tcl``) judges the grid as placed and
+so counts used spares too. It also reports, without judging, the windows
+counted with free spares alone. On the A1 layout of signoff_04 (run in a
+checkout of commit 29a8d77 with this report added)::
+
+    check_spares: 13603 windows over rows, 0 short of 12 gates or 2 flops
+    check_spares: free spares alone (reported, not judged): 436 windows short of 12 gates or 2 flops, least 8 gates and 1 flops in a window
+
+On A0 the same report gives 0 windows short, at least 12 gates and 2 flops in
+each. The 436 windows lie along the relay chains, so a later change there
+has at least 8 free gates and 1 free flop within any window.

@@ -63,6 +63,9 @@ if {[array size row_area] == 0} {
 # spares by cell centre, and the map
 array set gate_count {}
 array set flop_count {}
+# the free ones alone, reported for a later change; the rule counts every spare as placed
+array set free_gate_count {}
+array set free_flop_count {}
 set gates 0
 set flops 0
 set instances 0
@@ -118,8 +121,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set state [spare_state $inst $kind]
   puts $map [format "%s,%s,%s,%.3f,%.3f,%d,%s" [$inst getName] [$master getName] $kind $x $y [$inst isDoNotTouch] \
-    [spare_state $inst $kind]]
+    $state]
   if {$kind eq "tie"} {
     continue
   }
@@ -130,15 +134,21 @@ foreach inst [$block getInsts] {
   if {$kind eq "flop"} {
     incr flops
     set flop_count($key) [expr {[info exists flop_count($key)] ? $flop_count($key) + 1 : 1}]
+    if {$state eq "free"} {
+      set free_flop_count($key) [expr {[info exists free_flop_count($key)] ? $free_flop_count($key) + 1 : 1}]
+    }
   } else {
     incr gates
     set gate_count($key) [expr {[info exists gate_count($key)] ? $gate_count($key) + 1 : 1}]
+    if {$state eq "free"} {
+      set free_gate_count($key) [expr {[info exists free_gate_count($key)] ? $free_gate_count($key) + 1 : 1}]
+    }
   }
 }
 close $map
 
 # windows, slid in tile steps, from prefix sums
-foreach name {row_area gate_count flop_count} {
+foreach name {row_area gate_count flop_count free_gate_count free_flop_count} {
   upvar 0 $name values
   upvar 0 ${name}_sum sums
   for {set i 0} {$i <= $tiles_x} {incr i} {
@@ -165,6 +175,10 @@ set window_area [expr {$spare_window * $spare_window}]
 set windows 0
 set failures 0
 set worst {}
+set free_short 0
+set free_worst {}
+set free_least_gates {}
+set free_least_flops {}
 for {set wx 0} {$wx + $span <= $tiles_x} {incr wx} {
   for {set wy 0} {$wy + $span <= $tiles_y} {incr wy} {
     set x1 [expr {$wx + $span}]
@@ -175,6 +189,21 @@ for {set wx 0} {$wx + $span <= $tiles_x} {incr wx} {
     incr windows
     set window_gates [window_sum gate_count $wx $wy $x1 $y1]
     set window_flops [window_sum flop_count $wx $wy $x1 $y1]
+    set free_gates [window_sum free_gate_count $wx $wy $x1 $y1]
+    set free_flops [window_sum free_flop_count $wx $wy $x1 $y1]
+    if {$free_least_gates eq "" || $free_gates < $free_least_gates} {
+      set free_least_gates $free_gates
+    }
+    if {$free_least_flops eq "" || $free_flops < $free_least_flops} {
+      set free_least_flops $free_flops
+    }
+    if {$free_gates < $spare_window_gates || $free_flops < $spare_window_flops} {
+      incr free_short
+      if {[llength $free_worst] < 10} {
+        lappend free_worst [format "(%.0f %.0f) %d free gates %d free flops" \
+          [expr {$core_x0 + $wx * $tile}] [expr {$core_y0 + $wy * $tile}] $free_gates $free_flops]
+      }
+    }
     if {$window_gates < $spare_window_gates || $window_flops < $spare_window_flops} {
       incr failures
       if {[llength $worst] < 10} {
@@ -189,6 +218,10 @@ set share [expr {100.0 * ($gates + $flops) / $instances}]
 puts [format "check_spares: %d gates, %d flops, %.2f%% of %d instances" $gates $flops $share $instances]
 puts "check_spares: $windows windows over rows, $failures short of $spare_window_gates gates or $spare_window_flops flops"
 foreach line $worst {
+  puts "check_spares:   $line"
+}
+puts "check_spares: free spares alone (reported, not judged): $free_short windows short of $spare_window_gates gates or $spare_window_flops flops, least $free_least_gates gates and $free_least_flops flops in a window"
+foreach line $free_worst {
   puts "check_spares:   $line"
 }
 puts "check_spares: map in $spare_map"
