@@ -154,5 +154,6 @@ checkout of commit 29a8d77 with this report added)::
     check_spares: free spares alone (reported, not judged): 436 windows short of 12 gates or 2 flops, least 8 gates and 1 flops in a window
 
 On A0 the same report gives 0 windows short, at least 12 gates and 2 flops in
-each. The 436 windows lie along the relay chains, so a later change there
-has at least 8 free gates and 1 free flop within any window.
+each. Since no window of A0 falls short and the change only took spares,
+each of the 436 windows holds a spare that the change used; a later change
+there has at least 8 free gates and 1 free flop in any window.
