@@ -13,9 +13,9 @@ Utilization
 
 The floorplan sized the core for 46% with an allowance of 3.5% for repair
 buffers, taken from an earlier trial netlist. The die came out at 2,437.08 x
-1,523.20 um. Timing-driven global placement then added 10.5% of cell area::
+1,523.20 um. The repair of timing-driven global placement then added
+59,101.683 um2 of cells, 10.54% of the cell area. The floorplan check gave::
 
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 59101.683 um^2 (+10.54%)
     check_floorplan: cells 672965 um2 over 1392641 um2 outside the macros, utilization 48.3%
     check_floorplan: MISS: utilization 48.3%
 

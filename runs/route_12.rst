@@ -1,5 +1,5 @@
 SRAM pin slew, scan order by clock leaf, route layers and clock leaves
-=====================================================================
+======================================================================
 
 This run answers the reading of route_11 and signoff_02 under the fixed
 outline: the slew at the SRAM address and mask pins, the hold buffers on scan
@@ -96,9 +96,9 @@ had free tracks. Four changes were tried:
 The adjustments of route_12d are kept. The rest of the overflow stays where
 the return carrier datapath (14,300 cells) fills the east column channel and
 its crossing with the southern row channel, beside the north-west corner of
-the south-east macro. Its gated clock nets and the macros' pins meet there::
-
-    [INFO GRT-9011] Tightest area (1780.2, 469.2) (1807.8, 496.8) um: 121% of what detailed routing can fill
+the south-east macro. Its gated clock nets and the macros' pins meet there.
+The global router reported the tightest area from (1780.2, 469.2) to
+(1807.8, 496.8) um, at 121% of what detailed routing can fill.
 
 Route_12 gave 5,151 tracks, 3,133 of them vertical in the east column
 channel beside the middle macros, with the same settings as route_12d on a
@@ -141,19 +141,15 @@ three levels of small buffers stand within 30 um of each other. 2,064
 registers sit behind one clock gate, and each SRAM clock passes 10 to 13
 buffers and then its gate. The leaf clusters were bound by their 60 um span,
 not by their count of 24, so 2,012 leaf buffers drove about four registers
-each::
-
-    [INFO CTS-0100]  Leaf buffers 2012
-    [INFO CTS-0102]  Path depth 12 - 14
-    [INFO CTS-0901]  Latency 4610.4 - 4920.5 ps, skew 310.1 ps, largest slew at a register 205.9 ps
+each. The tree builder reported 2,012 leaf buffers, path depths of 12 to 14
+cells, a latency of 4,610.4 to 4,920.5 ps, a skew of 310.1 ps and a largest
+slew at a register of 205.9 ps.
 
 With a span of 100 um (route_12e1 on the placement of route_12a) the leaves
 took 899 buffers and setup after the tree went from -0.480 ns to -0.004 ns.
-On route_12::
-
-    [INFO CTS-0100]  Leaf buffers 1167
-    [INFO CTS-0102]  Path depth 13 - 17
-    [INFO CTS-0901]  Latency 4536.5 - 4771.2 ps, skew 234.7 ps, largest slew at a register 153.4 ps
+On route_12 the tree builder reported 1,167 leaf buffers, path depths of 13
+to 17 cells, a latency of 4,536.5 to 4,771.2 ps, a skew of 234.7 ps and a
+largest slew at a register of 153.4 ps.
 
 The stacked branch levels and the balancing of the gated branches remain: the
 tree builder reaches a clock gate 2.2 ns before its last register and pads

@@ -117,11 +117,12 @@ A1 own checks
 -------------
 
 ``make -k a1-own-checks`` ran in the same checkout and build while the A0
-release run went on, on the A1 layout of signoff_04, and passed::
+release run went on, on the A1 layout of signoff_04, and passed. The
+equivalence check proved the A1 layout netlist equal to the patched RTL
+(verdict EQUIVALENT, exit code 0). The other checks printed::
 
     check_layer_xor: PASS
     check_spare_use: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
     SCAN SHIFT PASS: 8 chains, 8881 flops, cycles 1514 a phase
     XPROP PASS
     PORT CLOCKS PASS: every port group has registers with a propagated clock at both corners
