@@ -115,9 +115,9 @@ drives ``car_rx2_i[1]`` and the check took the first port it found behind the
 flop. It now looks for the chain's own ``scan_out`` among the ports behind
 the last flop.
 
-In ``runs.csv`` the area of a placement row is the standard-cell area of the
-utilization check, and that of a tree or route row is the design area that the
-stage reports after its global-route repair, macros included.
+The area column of ``runs.csv`` is defined in the folder's README. Its tree and
+route rows are the design area that the stage reports after its global-route
+repair, less the eight macros.
 
 Not checked
 -----------

@@ -118,9 +118,9 @@ under 20 s with no violation, and the antenna and wiring checks found nothing.
 The buffer for the detour made the three leaves behind it later, which raised
 the spread of register latency by 0.2 ns in a6, though no path missed by it.
 
-In ``runs.csv`` the area of a placement row is the standard-cell area of the
-utilization check, and that of a tree or route row is the design area that the
-stage reports after its global-route repair, macros included.
+The area column of ``runs.csv`` is defined in the folder's README. Its tree and
+route rows are the design area that the stage reports after its global-route
+repair, less the eight macros.
 
 Not checked
 -----------

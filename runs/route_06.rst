@@ -132,9 +132,9 @@ eight chains (8,821 flops), no unknown output after reset, and a propagated
 clock at the registers of every port group at both corners (cclk spread at
 most 0.27 ns at ss, in the scan group).
 
-In ``runs.csv`` the area of a placement row is the standard-cell area of the
-utilization check, and that of a tree or route row is the design area that the
-stage reports after its global-route repair, macros included.
+The area column of ``runs.csv`` is defined in the folder's README. Its tree and
+route rows are the design area that the stage reports after its global-route
+repair, less the eight macros.
 
 Not checked
 -----------

@@ -1,33 +1,33 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 place_01,place_detail,0.059,0.000,0.059,0,,672965
 place_01b,place_detail,-0.307,-0.741,0.060,0,,687457
 place_02,place_detail,0.083,0.000,0.196,0,,686201
 place_03,place_detail,-0.072,-0.814,0.102,0,,684831
 place_04,place_detail,-0.177,-0.327,0.266,0,,648667
-cts_01,cts,0.249,0.000,0.100,,,2946268
-route_01,route,-1.746,-462.920,0.014,0,0,2962262
-cts_02,cts,0.129,0.000,0.100,,,3023566
-route_02,global_route,-0.656,-16.158,0.107,2,,3038382
-route_03,global_route,-1.894,-107.785,0.107,2,,3040137
-route_04,route,-1.03,,0.10,2,0,3040137
+cts_01,cts,0.249,0.000,0.100,,,669960
+route_01,route,-1.746,-462.920,0.014,0,0,685954
+cts_02,cts,0.129,0.000,0.100,,,747258
+route_02,global_route,-0.656,-16.158,0.107,2,,762074
+route_03,global_route,-1.894,-107.785,0.107,2,,763829
+route_04,route,-1.03,,0.10,2,0,763829
 place_05a,place_detail,-2.007,-444.230,0.343,0,,715232
 place_05b,place_detail,0.004,0.000,0.277,0,,647742
 place_05,place_detail,-0.421,-8.931,0.390,0,,717991
-route_05a2,global_route,-0.638,-0.638,0.104,0,,3052416
-route_05a3,route,0.29,0.000,0.10,0,0,3031830
-route_05a6,route,0.29,0.000,0.12,0,0,3043480
+route_05a2,global_route,-0.638,-0.638,0.104,0,,776108
+route_05a3,route,0.29,0.000,0.10,0,0,755522
+route_05a6,route,0.29,0.000,0.12,0,0,767172
 place_06,place_detail,-1.141,-67.849,0.256,0,,726208
-route_06,route,0.038,0.000,0.099,0,0,3045485
-route_07,route,0.113,0.000,0.098,0,0,3033441
-signoff_01,signoff,0.209,,0.093,0,0,746052
-route_08,route,0.628,0.000,0.112,20850,0,3052880
-route_09,route,0.078,0.000,0.122,12472,0,3037228
-route_10,route,0.004,0.000,0.143,11372,0,3040307
-route_11,route,0.004,0.000,0.143,11372,0,3040307
-signoff_02,signoff,0.112,,0.124,,0,747633
-route_12a,global_route,0.026,0.000,0.107,4729,,3045604
-route_12b,place_detail,-2.156,-168.757,0.431,,,3007305
-route_12d,route,0.027,0.000,0.123,1269,0,3050573
+route_06,route,0.038,0.000,0.099,0,0,769177
+route_07,route,0.113,0.000,0.098,0,0,757133
+signoff_01,signoff,0.209,,0.093,0,0,769177
+route_08,route,0.628,0.000,0.112,20850,0,776572
+route_09,route,0.078,0.000,0.122,12472,0,760920
+route_10,route,0.004,0.000,0.143,11372,0,763999
+route_11,route,0.004,0.000,0.143,11372,0,763999
+signoff_02,signoff,0.112,,0.124,,0,763999
+route_12a,global_route,0.026,0.000,0.107,4729,,769296
+route_12b,place_detail,-2.156,-168.757,0.431,,,730997
+route_12d,route,0.027,0.000,0.123,1269,0,774265
 route_12c,route,0.095,0.000,0.117,1315,0,
 route_12f,global_route,,,,2539,,
 route_12g,global_route,,,,3916,,
@@ -35,5 +35,8 @@ route_12h,route,0.019,0.000,0.136,1248,0,
 route_12j,global_route,0.428,,,3903,,
 route_12e1,global_route,0.063,0.000,,,,
 route_12,route,0.160,0.000,0.129,5151,0,
-route_13,route,0.597,0.000,0.117,4784,0,3067746
-eco_a1,eco,,,,,0,3067746
+route_13,route,0.597,0.000,0.117,4784,0,797006
+signoff_03,signoff,0.759,,0.111,,0,797006
+signoff_04,signoff,0.759,,0.111,,0,797006
+signoff_05,signoff,0.759,,0.111,,0,797006
+eco_a1,eco,0.759,,0.111,,0,797006
