@@ -64,3 +64,22 @@ CHECK_FIGURES_LOG ?= $(BENCH)/test=workload.log
 
 check-figures:
 	python3 scripts/check_figures.py '$(CHECK_FIGURES_LOG)'
+
+# reports, not judged
+# Power by group and setup repair by the connection that it serves, from sign-off's power table of the same
+# layout (the table names every cell, so a table of another layout fails), and the clock tree level by level on
+# sign-off's parasitics.
+POWER_TABLE ?= $(BUILD)/signoff/power/instances.tsv
+REPORT_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+.PHONY: report-power report-clock-tree
+
+report-power: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) POWER_TABLE=$(POWER_TABLE) CHECK_REPORT=$(CHECKS)/power_groups.rpt \
+	  $(flow_run) scripts/report_power_groups.tcl > $(CHECKS)/power_groups.log 2>&1 \
+	  || { tail -5 $(CHECKS)/power_groups.log; exit 1; }
+	@sed -n '1,/^total/p' $(CHECKS)/power_groups.rpt
+
+report-clock-tree: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CLOCK_SPEF_DIR=$(REPORT_SPEF_DIR) $(flow_run) scripts/report_clock_tree.tcl \
+	  > $(CHECKS)/clock_tree.rpt 2>&1 || { tail -5 $(CHECKS)/clock_tree.rpt; exit 1; }
+	@sed -n '/by level/,$$p' $(CHECKS)/clock_tree.rpt

@@ -99,12 +99,16 @@ foreach clock {cclk rclk} {
   set first {}
   foreach sink $::sinks {
     set path [lindex $sink 1]
-    for {set index 0} {$index < min(4, [llength $path])} {incr index} {
+    for {set index 0} {$index < [llength $path]} {incr index} {
       set inst [lindex $path $index]
       dict set first $index [$inst getName] [list [[$inst getMaster] getName] [place_of [output_iterm $inst]]]
     }
   }
+  dict set tree_levels $clock $first
   dict for {index cells} $first {
+    if {$index >= 4} {
+      continue
+    }
     if {[dict size $cells] <= 6} {
       dict for {name info} $cells {
         lassign $info master place
@@ -138,4 +142,55 @@ foreach corner $corners {
   puts "corner $corner"
   report_clock_latency -scenes $corner -digits 3
   report_clock_skew -scenes $corner -digits 3
+}
+
+# level by level: cells, their spread, and the clock's arrival at their outputs
+proc output_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+
+dict for {clock by_level} $tree_levels {
+  puts "clock $clock by level"
+  puts [format "  %5s %6s %-11s %-11s %-42s %s" level cells x_um y_um "arrival at outputs, late (ns)" "cells by kind"]
+  dict for {index cells} $by_level {
+    set masters [dict create]
+    set xs {}
+    set ys {}
+    set arrivals [dict create]
+    dict for {name info} $cells {
+      lassign $info master place
+      dict incr masters [regsub {sky130_fd_sc_hd__} $master ""]
+      lappend xs [lindex $place 0]
+      lappend ys [lindex $place 1]
+      set pin [get_pins -quiet "[string map {\\ ""} $name]/[expr {[string match *dlclkp* $master] ? "GCLK" : "X"}]"]
+      if {$pin eq ""} {
+        set pin [lindex [get_pins -quiet -of_objects [get_cells [string map {\\ ""} $name]] -filter "direction == output"] 0]
+      }
+      foreach corner $::corners {
+        set time [output_arrival $pin $corner $clock]
+        if {$time ne ""} {
+          dict lappend arrivals $corner $time
+        }
+      }
+    }
+    set kind_text [join [lmap {master count} $masters {format "%s %d" $master $count}] ", "]
+    set times {}
+    foreach corner $::corners {
+      if {[dict exists $arrivals $corner]} {
+        set values [dict get $arrivals $corner]
+        lappend times [format "%s %.3f-%.3f" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      } else {
+        lappend times "$corner none"
+      }
+    }
+    puts [format "  %5d %6d %-11s %-11s %-42s %s" [expr {$index + 1}] [dict size $cells] \
+      [format "%.0f-%.0f" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] \
+      [format "%.0f-%.0f" [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] [join $times ", "] $kind_text]
+  }
 }
