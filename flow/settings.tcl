@@ -298,16 +298,19 @@ proc read_corner_views {} {
 set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.2
-set cts_sink_cluster_size 24
+set cts_sink_cluster_size 32
 # A span of 60 um had bound the clusters at about four registers in the
 # channels, with 2,012 leaf buffers for 8,808 sinks. At 100 um the leaves take
 # 899 buffers and the registers' slew stays within the aim (run route_12).
 set cts_sink_cluster_diameter 100
-# Sign-off holds clock pins to 150 ps at tt, and the slow corner that the tree
-# is built at shows about 1.57 times the typical slew (249 ps against 159 ps).
-# The leaves aim at 150 ps at ss and are limited to 200 ps there.
-set cts_max_slew 0.150
-set cts_max_sink_slew 0.200
+# Sign-off holds clock pins to 150 ps at tt, and a routed register pin at tt
+# shows about 0.63 times the slew that the tree builder gives it at ss (97 ps
+# against 153 ps on route_13). An aim of 150 ps at ss bound the leaf buffers
+# by slew, not by their count, and they drew 10 mW of the clock's 23 mW. The
+# leaves now aim at 200 ps at ss and are limited to 230 ps there, which
+# leaves about 20 ps under the limit at tt (run power_01).
+set cts_max_slew 0.200
+set cts_max_sink_slew 0.230
 set hold_margin 0.1
 set setup_margin 0.0
 # registers on port paths, against the mean clock arrival: the larger of a
