@@ -116,6 +116,11 @@ reason = "the flops are swapped for scan flops and stitched into eight chains af
 [power]
 workload = "test=workload"
 
+# power at the workload, 10% under release 1.0's 104.3 mW (run signoff_05)
+[[goal]]
+figure = "power_mw"
+max = 93.9
+
 # code that the built design cannot reach
 [[coverage.exclude]]
 module = "ifmux_coeffs_pkg"
