@@ -82,3 +82,22 @@ proc layout_inserted_kind {name} {
   }
   return ""
 }
+
+# runs a detailed route; where it stops on pins that it can't reach, gives
+# those instances' names in place of the error
+proc layout_route_or_unreached {route_command} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $route_command} result options]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set names {}
+  foreach {match name} [regexp -all -inline {No access point for ([^/\s]+)/} $messages] {
+    lappend names $name
+  }
+  if {[llength $names] == 0} {
+    return -options $options $result
+  }
+  return [lsort -unique $names]
+}
