@@ -131,6 +131,15 @@ gets $map_file header
 if {$header ne "instance,master,kind,x_um,y_um,dont_touch,state"} {
   eco_failure "unexpected spare map header: $header"
 }
+# spares whose pins the router could not reach in an earlier pass
+set unreached_file [setting_from_env ECO_UNREACHED_SPARES ""]
+set unreached {}
+if {$unreached_file ne "" && [file exists $unreached_file]} {
+  set unreached_channel [open $unreached_file]
+  set unreached [split [string trim [read $unreached_channel]] \n]
+  close $unreached_channel
+}
+
 set spares {}
 set map_rows {}
 while {[gets $map_file line] >= 0} {
@@ -143,12 +152,16 @@ while {[gets $map_file line] >= 0} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     eco_failure "spare $name of the map is not in the database as $master"
   }
-  dict set spares $name [list [string range $master [string length $cell_prefix] end] \
-    [expr {[spare_is_free $inst] ? "free" : "used"}] ""]
+  set state [expr {[spare_is_free $inst] ? "free" : "used"}]
+  if {$state eq "free" && $name in $unreached} {
+    set state unreached
+  }
+  dict set spares $name [list [string range $master [string length $cell_prefix] end] $state ""]
 }
 close $map_file
-puts [format "eco: %d spares in the map, %d free" [dict size $spares] \
-  [llength [lsearch -all -index 1 [dict values $spares] free]]]
+puts [format "eco: %d spares in the map, %d free, %d left out as unreached" [dict size $spares] \
+  [llength [lsearch -all -index 1 [dict values $spares] free]] \
+  [llength [lsearch -all -index 1 [dict values $spares] unreached]]]
 
 # free spare of a kind with the least weighted distance to its points
 proc take_spare {kind points change} {
@@ -779,13 +792,32 @@ foreach net [$block getNets] {
 puts "eco: [llength $held_nets] routed nets held"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -bottom_routing_layer met1 \
-  -top_routing_layer met4 \
-  -bridge_antennas \
-  -no_timing \
-  -verbose 1
+# A spare's pin can lie under the held wires of other nets. Such a spare is
+# left out, and the next pass chooses again without it.
+set blocked [layout_route_or_unreached {
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met4 \
+    -bridge_antennas \
+    -no_timing \
+    -verbose 1
+}]
+if {[llength $blocked] > 0} {
+  foreach name $blocked {
+    if {![dict exists $spares $name]} {
+      eco_failure "the router reaches no pin of $name, which is no spare"
+    }
+  }
+  if {$unreached_file eq ""} {
+    eco_failure "the router reaches no pin of $blocked, and no file keeps them for a next pass"
+  }
+  set unreached_channel [open $unreached_file w]
+  puts $unreached_channel [join [lsort -unique [concat $unreached $blocked]] \n]
+  close $unreached_channel
+  puts "eco: spares whose pins the router can't reach, left out of the next pass: $blocked"
+  exit 3
+}
 
 # The router leaves antenna violations on nets to dont_touch spares, so they
 # are bridged to the layer above beside the gate, which adds no cell.
@@ -854,7 +886,7 @@ foreach row $map_rows {
   set change ""
   if {$kind ne "tie"} {
     lassign [dict get $spares $name] - state change
-    set state [expr {$state eq "free" ? "free" : "used"}]
+    set state [expr {$state in {free unreached} ? "free" : "used"}]
   }
   lassign [inst_centre [$block findInst $name]] x y
   puts $map_file [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s" $name $master $kind [expr {$x / double($dbu)}] \

@@ -9,8 +9,9 @@ a1_python = taskset -c $(A1_CPUS) $(or $(PYTHON_EXE),python3)
 .PHONY: a1-eco a1-xor a1-spares a1-equiv
 
 # The start database is stamped by content and never made here, because it is A0's final layout. A pass that
-# leaves a changed net over the slew limit ends with status 3 and shorter hops for the next one.
-A1_PASSES := 1 2 3 4
+# leaves a changed net over the slew limit ends with status 3 and shorter hops for the next one, and a pass
+# whose router reaches no pin of a spare ends so too, with that spare left out of the next one.
+A1_PASSES := 1 2 3 4 5 6
 $(eval $(call stamp,a1-eco,eco/a1_eco.tcl flow/settings.tcl tools/layout_hooks.tcl scripts/check_spares.tcl $(A1_START),$(A1_THREADS)))
 
 # The start is copied, never linked, since A0's flow may rewrite its results while the change is made.
@@ -24,6 +25,7 @@ $(A1_LAYOUT)/final.odb $(A1_LAYOUT)/final.def $(A1_LAYOUT)/start.def &: $(BUILD)
 	  status=0; \
 	  ECO_START=$(A1_LAYOUT)/start.odb ECO_START_SPARE_MAP=$(A1_LAYOUT)/reports/start_spare_map.csv \
 	    ECO_RESULTS=$(A1_LAYOUT) ECO_THREADS=$(A1_THREADS) ECO_REACH_CAPS=$(A1_LAYOUT)/reports/eco_reach_caps.txt \
+	    ECO_UNREACHED_SPARES=$(A1_LAYOUT)/reports/eco_unreached_spares.txt \
 	    $(a1_run) eco/a1_eco.tcl > $(A1_LAYOUT)/eco_$$pass.log 2>&1 || status=$$?; \
 	  grep '^eco: ' $(A1_LAYOUT)/eco_$$pass.log | sed "s/^/pass $$pass /"; \
 	  test $$status = 3 || break; \
