@@ -101,3 +101,27 @@ proc layout_route_or_unreached {route_command} {
   }
   return [lsort -unique $names]
 }
+
+# the violations in a detailed router's report, each as {type nets x0 y0 x1 y1
+# layer} with the box in microns
+proc layout_route_violations {report} {
+  set violations {}
+  set channel [open $report]
+  set type ""
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set nets [lmap source $sources {regsub {^net:} $source ""}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x0 y0 x1 y1 layer]} {
+      lappend violations [list $type $nets $x0 $y0 $x1 $y1 $layer]
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      error "unread line in $report: $line"
+    }
+  }
+  close $channel
+  return $violations
+}
