@@ -831,6 +831,41 @@ if {[check_antennas -report_file $report_dir/eco_antennas_first.rpt] > 0} {
     -verbose 1
 }
 
+# A violation that the router leaves between the changed nets, such as a short
+# of two relays in a crowded crossing, sends the spares beside it out of the
+# next pass.
+set violations [layout_route_violations $report_dir/eco_drc.rpt]
+if {[llength $violations] > 0} {
+  set near {}
+  foreach violation $violations {
+    lassign $violation type nets x0 y0 x1 y1 layer
+    puts "eco: router violation $type of [join $nets {, }] at ($x0, $y0) on $layer"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [inst_centre $inst] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        if {[dict exists $spares [$inst getName]] && $x > $x0 - 20 && $x < $x1 + 20 && $y > $y0 - 20 && $y < $y1 + 20} {
+          lappend near [$inst getName]
+        }
+      }
+    }
+  }
+  if {[llength $near] == 0 || $unreached_file eq ""} {
+    eco_failure "[llength $violations] router violations, with no spare of the change beside them"
+  }
+  set unreached_channel [open $unreached_file w]
+  puts $unreached_channel [join [lsort -unique [concat $unreached $near]] \n]
+  close $unreached_channel
+  puts "eco: spares beside router violations, left out of the next pass: [lsort -unique $near]"
+  exit 3
+}
+
 foreach held $held_nets {
   lassign $held net type
   $net setWireType $type

@@ -10,8 +10,9 @@ a1_python = taskset -c $(A1_CPUS) $(or $(PYTHON_EXE),python3)
 
 # The start database is stamped by content and never made here, because it is A0's final layout. A pass that
 # leaves a changed net over the slew limit ends with status 3 and shorter hops for the next one, and a pass
-# whose router reaches no pin of a spare ends so too, with that spare left out of the next one.
-A1_PASSES := 1 2 3 4 5 6
+# whose router reaches no pin of a spare, or leaves a violation beside one, ends so too, with those spares left
+# out of the next one.
+A1_PASSES := 1 2 3 4 5 6 7 8
 $(eval $(call stamp,a1-eco,eco/a1_eco.tcl flow/settings.tcl tools/layout_hooks.tcl scripts/check_spares.tcl $(A1_START),$(A1_THREADS)))
 
 # The start is copied, never linked, since A0's flow may rewrite its results while the change is made.
