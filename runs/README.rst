@@ -28,7 +28,9 @@ The columns of ``runs.csv`` are these:
 
 ``hold_ns``
    The hold WNS in ns at the fast corner, in the flow's own timing after that
-   stage. On signoff and eco rows it is sign-off's figure.
+   stage. Placement rows have it at the slow corner, since the flow reads the
+   fast library only from the clock tree on. On signoff and eco rows it is
+   sign-off's figure.
 
 ``overflow``
    On route rows, the overflow of the first global route in tracks against the

@@ -40,3 +40,25 @@ signoff_03,signoff,0.759,,0.111,,0,797006
 signoff_04,signoff,0.759,,0.111,,0,797006
 signoff_05,signoff,0.759,,0.111,,0,797006
 eco_a1,eco,0.759,,0.111,,0,797006
+power_01a,cts,-0.746,-33.427,0.102,,,770680
+power_01b,cts,0.124,0.000,0.100,,,772148
+power_01e,cts,0.129,0.000,0.107,,,798549
+power_01g,cts,0.058,0.000,0.100,,,771477
+power_01h,cts,0.124,0.000,0.101,,,773801
+power_01p,cts,0.013,0.000,0.092,,,772641
+power_01f,place_global,,,,,,
+power_01f2,place_detail,-54.888,-344862.444,0.728,,,1224296
+power_01r1,place_detail,-2.418,-459.216,0.461,,,825540
+power_01c,cts,0.025,0.000,0.100,,,811818
+power_01c2,cts,0.021,0.000,0.100,,,790726
+power_01c3,cts,0.133,0.000,0.100,,,774420
+power_01c4,cts,0.002,0.000,0.101,,,797336
+power_01c5,cts,0.048,0.000,0.100,,,764636
+power_01d4,route,0.226,0.000,0.126,4264,0,772369
+power_01d4r,route,0.227,0.000,0.126,4264,0,772369
+power_01c6,route,0.170,0.000,0.095,1555,0,768966
+power_01q1,route,0.341,0.000,0.107,836,0,767377
+power_01q2,route,0.085,0.000,0.099,1736,0,786121
+route_14,route,0.226,0.000,0.126,4264,0,776253
+signoff_06,signoff,0.453,,0.094,,0,776253
+eco_a1_route_14,eco,0.454,,0.094,,0,776253
