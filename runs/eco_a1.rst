@@ -1,5 +1,5 @@
-Stepping A1, metal-only change of route_13
-=========================================
+Stepping A1, metal-only change of route_13 and route_14
+======================================================
 
 Run eco_a1 makes stepping A1 from the routed A0 database of run route_13 with
 ``make a1-eco`` (``eco/a1_eco.tcl``, 4 threads). It finds the kept nets of the
@@ -157,3 +157,30 @@ On A0 the same report gives 0 windows short, at least 12 gates and 2 flops in
 each. Since no window of A0 falls short and the change only took spares,
 each of the 436 windows holds a spare that the change used; a later change
 there has at least 8 free gates and 1 free flop in any window.
+
+A1 on route_14
+--------------
+
+``make a1-eco`` made A1 again on route_14, the A0 layout of release 1.1, with
+the same RTL patch. Pass 1 left four pins over the slew limit, as on route_13.
+Two new cases then stopped a pass:
+
+- In pass 2 the router found no access point on the output of spare
+  ``spare_0093_gate0``, whose pin lay under held wires of other nets, and the
+  stage ended with an error. The router's error now fails the pass, and the
+  spare is left out of the next one.
+- In pass 3 the router left a short of two hold relays on met1 in the crossing
+  of the east column channel with the southern row channel. The wiring check
+  passed it, and the first run of ``make signoff`` found it only when the A1
+  hand-off views were extracted. The router's violations now fail the pass,
+  and the spares of the changed nets within 20 um of a violation are left out
+  of the next one (``spare_0093_gate1`` in pass 3, and the seven cells of the
+  cluster ``spare_0688`` in pass 4, where the relays also ran into its tie).
+
+Pass 5 ended with no router violation and every changed pin within its
+limits. The hold takes 28 spare gates and the clip flag 24 gates and one flop.
+No cell was added, removed, moved or resized, no other net was rerouted, and
+117 nets were joined by the change. The stage now allows eight passes.
+Counted with free spares alone, 427 of the 13,603 windows of this A1 fall
+short of 12 gates or 2 flops, and each holds at least 9 gates and 1 flop (run
+signoff_06). Its sign-off and own checks are in runs/signoff_06.rst.

@@ -2,34 +2,34 @@ name,figure,value
 ifmux,bench_carrier_msps,10.3127
 ifmux,bench_rx_latency_cycles,24
 ifmux,bench_tx_latency_cycles,21
-ifmux,cell_area_um2,771910
+ifmux,cell_area_um2,751158
 ifmux,core_area_um2,3.93711e+06
 ifmux,die_area_um2,4.00946e+06
 ifmux,excepted_endpoints,20846
 ifmux,exceptions,18
-ifmux,hold_slack_ns,0.111037
+ifmux,hold_slack_ns,0.094012
 ifmux,max_delays_ns,32.121
 ifmux,multicycles,3
 ifmux,period_ns,12.121
-ifmux,power_mw,104.287
-ifmux,setup_slack_ns,0.759304
+ifmux,power_mw,99.6011
+ifmux,setup_slack_ns,0.453113
 ifmux,synth_cells,44242
 ifmux,timed_endpoints,51360
-ifmux,wire_length_um,3.33332e+06
+ifmux,wire_length_um,3.31837e+06
 ifmux_a1,bench_carrier_msps,10.3127
 ifmux_a1,bench_rx_latency_cycles,24
 ifmux_a1,bench_tx_latency_cycles,21
-ifmux_a1,cell_area_um2,771910
+ifmux_a1,cell_area_um2,751158
 ifmux_a1,core_area_um2,3.93711e+06
 ifmux_a1,die_area_um2,4.00946e+06
 ifmux_a1,excepted_endpoints,20852
 ifmux_a1,exceptions,18
-ifmux_a1,hold_slack_ns,0.11061
+ifmux_a1,hold_slack_ns,0.093806
 ifmux_a1,max_delays_ns,32.121
 ifmux_a1,multicycles,3
 ifmux_a1,period_ns,12.121
-ifmux_a1,power_mw,104.297
-ifmux_a1,setup_slack_ns,0.759304
+ifmux_a1,power_mw,99.611
+ifmux_a1,setup_slack_ns,0.454172
 ifmux_a1,synth_cells,43769
 ifmux_a1,timed_endpoints,51364
-ifmux_a1,wire_length_um,3.34109e+06
+ifmux_a1,wire_length_um,3.32627e+06
