@@ -34,10 +34,11 @@ from its timing models or from its netlist and SPEF.
      - scan shift, each chain on one clock
 
 The clock trees start at the pins, ``cclk`` on the west edge and ``rclk`` on
-the north edge, with a ``clkbuf_16`` beside each pin. The chip must balance
+the north edge. The root ``clkbuf_16`` of ``rclk`` stands beside its pin, and
+that of ``cclk`` about 220 um north of its pin. The chip must balance
 its own clock to the block's insertion delay below. The mean arrival is that
 of sign-off at each corner; the earliest and latest register arrivals are the
-flow's figures on the same layout (run route_13, extracted with the corner's
+flow's figures on the same layout (run route_14, extracted with the corner's
 rules and the 5% derate), and the typical corner has no such figure.
 
 .. list-table::
@@ -49,31 +50,38 @@ rules and the 5% derate), and the typical corner has no such figure.
      - earliest to latest register (ns)
    * - ``cclk``
      - ss_100C_1v60
-     - 4.81
-     - 4.41 to 5.18
+     - 4.94
+     - 4.46 to 5.41
    * - ``cclk``
      - tt_025C_1v80
-     - 2.68
+     - 2.75
      -
    * - ``cclk``
      - ff_n40C_1v95
-     - 1.78
-     - 1.61 to 1.88
+     - 1.82
+     - 1.63 to 1.92
    * - ``rclk``
      - ss_100C_1v60
-     - 1.52
-     - 1.37 to 1.65
+     - 1.33
+     - 1.20 to 1.45
    * - ``rclk``
      - tt_025C_1v80
-     - 0.85
+     - 0.74
      -
    * - ``rclk``
      - ff_n40C_1v95
-     - 0.57
-     - 0.50 to 0.62
+     - 0.49
+     - 0.44 to 0.53
 
-Sign-off measures 0.30 ns of skew between the registers of ``cclk`` that
-share a path and 0.17 ns between the registers of each port group.
+Sign-off measures 0.45 ns of skew between the registers of ``cclk`` that
+share a path and 0.16 ns between the registers of each port group (run
+signoff_06). Release 1.0 (route_13) had 0.30 ns and 0.17 ns, with mean arrivals
+of 4.81, 2.68 and 1.78 ns for ``cclk`` at ss, tt and ff. The tree is the tree
+builder's own, 13 to 16 cells from the pin to a register, with the leaves
+aiming at 200 ps at ss. A built trunk from the pin was tried and not kept,
+because the trees behind the four return loop-bank gates take 2.2 to 2.6 ns
+and the tree builder balances the gated branches only from the clock's source
+(run power_01).
 
 The port budgets of the interface are met against the mean clock arrival of
 each port group's registers, as the sign-off command measures them, so the
