@@ -296,6 +296,9 @@ power_01q2.
    * - C6
      - D4 with copies of the clock gates beside their registers
      - latency 4.12 to 4.44 ns, 12 gates more, routed 89.9 mW; not kept
+   * - K
+     - synthesis with clock gates on register enables (the kit's scan clock gate ``sdlclkp_1``), the rest unchanged
+     - gates for 43 bits only (the register bridge's ``rclk`` holding registers); not taken to layout, see Power goal
 
 Clock structure
 ---------------
@@ -414,4 +417,24 @@ No trial brought the estimate under about 89.7 mW, and sign-off measures
 (2.7 mW) are fixed by the RTL and the specification, and the clock tree of
 19 mW is bound by its 8,809 sinks and the slew that sign-off allows at their
 pins. That leaves about 30 mW to logic and repair, where another 5.7 mW would
-have to be saved. The miss stands in the pending list with this cause.
+have to be saved.
+
+Trial K asked synthesis to turn register enables into clock gates. Of the
+8,182 register bits, the RTL's 24 clock gates already hold 2,056 (the delay
+lines' control, the return loop banks and the transmit carrier banks), and
+synthesis found enables for only 43 more, the register bridge's ``rclk``
+holding registers, which load once a handshake anyway. Most of the other
+6,083 bits load in every cycle by the RTL: the polyphase lanes, the bin
+transforms and the carrier datapaths take a sample each clock. The register
+file's 839 bits are the exception. They load only on register writes, and
+synthesis of the register file alone put 819 of them behind 100 gates, but in
+the whole design it took none of their enables, also with the crossing
+constraints left out, with the two clocks timed as one and with its register
+policy free, and the cause inside synthesis was not found. By the register file's measured share
+(3.2 mW of registers, and an estimated 0.4 mW of their clock leaves), gating
+them would save at most about 3.6 mW, short of the 5.7 mW needed, so the trial
+was not taken to layout. A gate on the register file's synchronized access
+strobe in the RTL would take that share, but the RTL is frozen for this
+release.
+
+The miss stands in the pending list with this cause.
