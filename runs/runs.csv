@@ -62,3 +62,4 @@ power_01q2,route,0.085,0.000,0.099,1736,0,786121
 route_14,route,0.226,0.000,0.126,4264,0,776253
 signoff_06,signoff,0.453,,0.094,,0,776253
 eco_a1_route_14,eco,0.454,,0.094,,0,776253
+signoff_07,signoff,0.453,,0.094,,0,776253
