@@ -830,6 +830,49 @@ gate for each carrier section:
 * each transmit carrier's bank,
 * each delay line's control and its SRAM clock.
 
+Registers that take new data in only some cycles have gates of their own too.
+The shared carrier datapaths take a sample in four cycles of every eight, and
+the configuration registers change only on a register write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - gates
+     - registers
+     - enable
+   * - ``rx_carrier`` ``stage_gate[k]``, k = 1 to 6
+     - stage k of the return datapath
+     - ``entry_active`` for stage 1, ``stage_active[k-1]`` for the rest
+   * - ``rx_carrier`` ``stage_gate[7]``
+     - stage 7, with ``y_re``, ``y_im`` and ``y_saturated``
+     - ``stage_active[6] | stage_active[7]``
+   * - ``tx_carrier`` ``stage_gate[k]``, k = 1 to 6
+     - stage k of the transmit datapath
+     - ``entry_active`` for stage 1, ``stage_active[k-1]`` for the rest
+   * - ``tx_carrier`` ``stage_gate[7]``
+     - ``Z_re``, ``Z_im`` and ``Z_bin``
+     - ``stage_active[6] | stage_active[7]``
+   * - ``reg_file`` ``global_gate``
+     - ``CONTROL`` and ``SCRATCH``
+     - a write to the global page
+   * - ``reg_file`` ``page_gate[c].rx_gate``
+     - the return carrier page of carrier c
+     - a write to that page
+   * - ``reg_file`` ``page_gate[c].tx_gate``
+     - the transmit carrier page of carrier c
+     - a write to that page
+
+A datapath stage loads only while the stage before it holds a sample, so a
+stage's registers keep their last sample in idle cycles where they used to
+took the previous stage's idle value. A stage's registers are taken up only by
+the next stage while they hold a sample, and by the loop banks in a carrier's
+turn, so the outputs are unchanged. The output stage also loads in the cycle
+after its last sample, which clears the outputs to 0 in idle cycles. The
+stage control, the loop-state registers, the sticky status and the loop-state
+write strobes stay on the free clock. Each gate is placed at the mean position
+of the clock pins that it drives before the tree is built.
+
 Because ``scan_en`` opens the SRAM clock gates, shift leaves the SRAM contents
 undefined. The ``crst_n`` that follows test restarts every fill.
 

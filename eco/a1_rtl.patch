@@ -14,7 +14,7 @@ diff -ru a/rtl/ifmux.sv b/rtl/ifmux.sv
  
    logic             access;
    logic             access_we;
-@@ -447,6 +445,8 @@
+@@ -448,6 +446,8 @@
      .alarm_raised      (alarm_raised),
      .tx_frame_error    (tx_frame_error),
      .rx_saturated      (rx_saturated),
@@ -26,7 +26,7 @@ diff -ru a/rtl/ifmux.sv b/rtl/ifmux.sv
 diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -19,6 +19,8 @@
+@@ -20,6 +20,8 @@
    input  logic [3:0]       alarm_raised,
    input  logic [3:0]       tx_frame_error,
    input  logic [3:0]       rx_saturated,
@@ -35,7 +35,7 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
    input  logic [3:0][15:0] gain,
    input  logic [3:0][15:0] slope,
    input  logic [3:0][15:0] lo_re,
-@@ -97,6 +99,7 @@
+@@ -98,6 +100,7 @@
    logic [31:0] scratch;
    logic [11:0] sticky;
    logic [11:0] sticky_events;
@@ -43,7 +43,7 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
    (* keep *)
    logic        sticky_we;
    (* keep *)
-@@ -132,10 +135,13 @@
+@@ -170,10 +173,13 @@
    assign sticky_events = {rx_saturated, tx_frame_error, alarm_raised};
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -59,7 +59,7 @@ diff -ru a/rtl/reg_file.sv b/rtl/reg_file.sv
    end
  
    // return carrier registers
-@@ -280,8 +286,8 @@
+@@ -350,8 +356,8 @@
      end
    end
  

@@ -435,6 +435,7 @@ module ifmux #(
   ) u_reg_file (
     .clk               (cclk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .access            (access),
     .we                (access_we),
     .addr              (access_addr),

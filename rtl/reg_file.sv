@@ -3,6 +3,7 @@ module reg_file #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             access,
   input  logic             we,
@@ -114,12 +115,49 @@ module reg_file #(
   assign offset = addr[3:0];
   assign delay_written = wdata[9:0] > DELAY_MAX ? DELAY_MAX : wdata[9:0];
 
+  // page clocks
+  // Each page's registers see the clock only in a cycle that writes their page.
+  logic       global_write;
+  logic       global_clock;
+  logic [3:0] rx_write;
+  logic [3:0] rx_clock;
+  logic [3:0] tx_write;
+  logic [3:0] tx_clock;
+
+  assign global_write = write && global_page;
+
+  clock_gate global_gate (
+    .clk         (clk),
+    .enable      (global_write),
+    .test_enable (scan_en),
+    .gated_clk   (global_clock)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : page_gate
+    assign rx_write[c] = write && rx_page && carrier == 2'(c);
+    assign tx_write[c] = write && tx_page && carrier == 2'(c);
+
+    clock_gate rx_gate (
+      .clk         (clk),
+      .enable      (rx_write[c]),
+      .test_enable (scan_en),
+      .gated_clk   (rx_clock[c])
+    );
+
+    clock_gate tx_gate (
+      .clk         (clk),
+      .enable      (tx_write[c]),
+      .test_enable (scan_en),
+      .gated_clk   (tx_clock[c])
+    );
+  end
+
   // global registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge global_clock or negedge rst_n) begin
     if (!rst_n) begin
       pilot_len <= 3'd0;
       scratch <= 32'd0;
-    end else if (write && global_page) begin
+    end else begin
       if (addr[2:0] == CONTROL_ADDR)
         pilot_len <= wdata[2:0];
       if (addr[2:0] == SCRATCH_ADDR)
@@ -139,49 +177,71 @@ module reg_file #(
   end
 
   // return carrier registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        rx_bin[c] <= 3'd0;
-        freeze_lo[c] <= 1'b1;
-        freeze_gs[c] <= 1'b1;
-        rx_delay[c] <= 10'd0;
-        dstep[c] <= 4'd15;
-        gain_target[c] <= 24'd0;
-        gmin[c] <= 16'h0000;
-        gmax[c] <= 16'hFFFF;
-        gstep[c] <= 5'd31;
-        kstep[c] <= 5'd31;
-        kmax[c] <= 14'd0;
-        alarm_level[c] <= 24'd0;
-      end
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (write && rx_page && carrier == 2'(c)) begin
-          case (offset)
-            RX_CONFIG_ADDR: begin
-              rx_bin[c] <= wdata[2:0];
-              freeze_lo[c] <= wdata[8];
-              freeze_gs[c] <= wdata[9];
-            end
-            RX_DELAY_ADDR: rx_delay[c] <= delay_written;
-            LO_STEP_ADDR: dstep[c] <= wdata[3:0];
-            GAIN_TARGET_ADDR: gain_target[c] <= wdata[23:0];
-            GAIN_LIMITS_ADDR: begin
-              gmin[c] <= wdata[15:0];
-              gmax[c] <= wdata[31:16];
-            end
-            LOOP_STEPS_ADDR: begin
-              gstep[c] <= wdata[4:0];
-              kstep[c] <= wdata[12:8];
-            end
-            SLOPE_LIMIT_ADDR: kmax[c] <= wdata[13:0];
-            ALARM_LEVEL_ADDR: alarm_level[c] <= wdata[23:0];
-            default: ;
-          endcase
-        end
+  for (genvar c = 0; c < 4; c++) begin : rx_registers
+    logic [2:0]  bin;
+    logic        hold_lo;
+    logic        hold_gs;
+    logic [9:0]  delay;
+    logic [3:0]  lo_step;
+    logic [23:0] target;
+    logic [15:0] gain_min;
+    logic [15:0] gain_max;
+    logic [4:0]  gain_step;
+    logic [4:0]  slope_step;
+    logic [13:0] slope_max;
+    logic [23:0] alarm;
+
+    always_ff @(posedge rx_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        bin <= 3'd0;
+        hold_lo <= 1'b1;
+        hold_gs <= 1'b1;
+        delay <= 10'd0;
+        lo_step <= 4'd15;
+        target <= 24'd0;
+        gain_min <= 16'h0000;
+        gain_max <= 16'hFFFF;
+        gain_step <= 5'd31;
+        slope_step <= 5'd31;
+        slope_max <= 14'd0;
+        alarm <= 24'd0;
+      end else begin
+        case (offset)
+          RX_CONFIG_ADDR: begin
+            bin <= wdata[2:0];
+            hold_lo <= wdata[8];
+            hold_gs <= wdata[9];
+          end
+          RX_DELAY_ADDR: delay <= delay_written;
+          LO_STEP_ADDR: lo_step <= wdata[3:0];
+          GAIN_TARGET_ADDR: target <= wdata[23:0];
+          GAIN_LIMITS_ADDR: begin
+            gain_min <= wdata[15:0];
+            gain_max <= wdata[31:16];
+          end
+          LOOP_STEPS_ADDR: begin
+            gain_step <= wdata[4:0];
+            slope_step <= wdata[12:8];
+          end
+          SLOPE_LIMIT_ADDR: slope_max <= wdata[13:0];
+          ALARM_LEVEL_ADDR: alarm <= wdata[23:0];
+          default: ;
+        endcase
       end
     end
+
+    assign rx_bin[c] = bin;
+    assign freeze_lo[c] = hold_lo;
+    assign freeze_gs[c] = hold_gs;
+    assign rx_delay[c] = delay;
+    assign dstep[c] = lo_step;
+    assign gain_target[c] = target;
+    assign gmin[c] = gain_min;
+    assign gmax[c] = gain_max;
+    assign gstep[c] = gain_step;
+    assign kstep[c] = slope_step;
+    assign kmax[c] = slope_max;
+    assign alarm_level[c] = alarm;
   end
 
   // host writes of the loop state, one-cycle strobes
@@ -198,33 +258,43 @@ module reg_file #(
   end
 
   // transmit carrier registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        tx_bin[c] <= 3'd0;
-        tx_delay[c] <= 10'd0;
-        tx_gain[c] <= 16'd4096;
-        tx_tilt[c] <= 16'd0;
-        pilot_upper_level[c] <= 14'd0;
-        pilot_lower_level[c] <= 14'd0;
-      end
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (write && tx_page && carrier == 2'(c)) begin
-          case (offset[2:0])
-            TX_CONFIG_ADDR: tx_bin[c] <= wdata[2:0];
-            TX_DELAY_ADDR: tx_delay[c] <= delay_written;
-            TX_GAIN_ADDR: tx_gain[c] <= wdata[15:0];
-            TX_TILT_ADDR: tx_tilt[c] <= wdata[15:0];
-            PILOT_LEVEL_ADDR: begin
-              pilot_upper_level[c] <= wdata[13:0];
-              pilot_lower_level[c] <= wdata[29:16];
-            end
-            default: ;
-          endcase
-        end
+  for (genvar c = 0; c < 4; c++) begin : tx_registers
+    logic [2:0]  bin;
+    logic [9:0]  delay;
+    logic [15:0] gain_setting;
+    logic [15:0] tilt;
+    logic [13:0] upper_level;
+    logic [13:0] lower_level;
+
+    always_ff @(posedge tx_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        bin <= 3'd0;
+        delay <= 10'd0;
+        gain_setting <= 16'd4096;
+        tilt <= 16'd0;
+        upper_level <= 14'd0;
+        lower_level <= 14'd0;
+      end else begin
+        case (offset[2:0])
+          TX_CONFIG_ADDR: bin <= wdata[2:0];
+          TX_DELAY_ADDR: delay <= delay_written;
+          TX_GAIN_ADDR: gain_setting <= wdata[15:0];
+          TX_TILT_ADDR: tilt <= wdata[15:0];
+          PILOT_LEVEL_ADDR: begin
+            upper_level <= wdata[13:0];
+            lower_level <= wdata[29:16];
+          end
+          default: ;
+        endcase
       end
     end
+
+    assign tx_bin[c] = bin;
+    assign tx_delay[c] = delay;
+    assign tx_gain[c] = gain_setting;
+    assign tx_tilt[c] = tilt;
+    assign pilot_upper_level[c] = upper_level;
+    assign pilot_lower_level[c] = lower_level;
   end
 
   // read data

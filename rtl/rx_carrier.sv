@@ -161,6 +161,23 @@ module rx_carrier (
     end
   end
 
+  // stage clocks
+  // A stage loads only while the stage before it holds a sample. The output stage also loads in the cycle after
+  // its last sample, so y_re, y_im and y_saturated are cleared while no sample is out.
+  logic [7:1] stage_load;
+  logic [7:1] stage_clock;
+
+  assign stage_load = {stage_active[6] | stage_active[7], stage_active[5:1], entry_active};
+
+  for (genvar s = 1; s <= 7; s++) begin : stage_gate
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[s])
+    );
+  end
+
   // stage 1: leakage removal
   logic signed [15:0] entry_z_re;
   logic signed [15:0] entry_z_im;
@@ -174,28 +191,32 @@ module rx_carrier (
   assign entry_d_re = bank_d_re[entry_carrier][25:10];
   assign entry_d_im = bank_d_im[entry_carrier][25:10];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w_re[1] <= '0;
-      w_im[1] <= '0;
-    end else begin
-      w_re[1] <= saturate16(32'(entry_z_re) - 32'(entry_d_re));
-      w_im[1] <= saturate16(32'(entry_z_im) - 32'(entry_d_im));
-    end
-  end
+  for (genvar i = 1; i <= 7; i++) begin : w_stage
+    logic signed [15:0] next_re;
+    logic signed [15:0] next_im;
+    logic signed [15:0] re;
+    logic signed [15:0] im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 2; i <= 7; i++) begin
-        w_re[i] <= '0;
-        w_im[i] <= '0;
-      end
-    end else begin
-      for (int i = 2; i <= 7; i++) begin
-        w_re[i] <= w_re[i-1];
-        w_im[i] <= w_im[i-1];
+    if (i == 1) begin : removal
+      assign next_re = saturate16(32'(entry_z_re) - 32'(entry_d_re));
+      assign next_im = saturate16(32'(entry_z_im) - 32'(entry_d_im));
+    end else begin : delay
+      assign next_re = w_re[i-1];
+      assign next_im = w_im[i-1];
+    end
+
+    always_ff @(posedge stage_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        re <= '0;
+        im <= '0;
+      end else begin
+        re <= next_re;
+        im <= next_im;
       end
     end
+
+    assign w_re[i] = re;
+    assign w_im[i] = im;
   end
 
   // stage 2: tilt partial products
@@ -219,7 +240,7 @@ module rx_carrier (
   assign tilt_wp_im_high = tilt_wp_im[15:8];
   assign tilt_wp_im_low = {1'b0, tilt_wp_im[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
     if (!rst_n) begin
       tilt_re_high <= '0;
       tilt_re_low <= '0;
@@ -237,7 +258,7 @@ module rx_carrier (
   logic signed [17:0] tilt_re;
   logic signed [17:0] tilt_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
     if (!rst_n) begin
       tilt_re <= '0;
       tilt_im <= '0;
@@ -251,7 +272,7 @@ module rx_carrier (
   logic signed [15:0] e_re;
   logic signed [15:0] e_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
     if (!rst_n) begin
       e_re <= '0;
       e_im <= '0;
@@ -274,7 +295,7 @@ module rx_carrier (
   assign gain_factor_high = {1'b0, gain_factor[15:8]};
   assign gain_factor_low = {1'b0, gain_factor[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[5] or negedge rst_n) begin
     if (!rst_n) begin
       gain_re_high <= '0;
       gain_re_low <= '0;
@@ -323,21 +344,13 @@ module rx_carrier (
   assign lower_re_sum = bank_lower_re[stage_carrier[4]] + (detect_re_operand ^ {27{lower_re_negate}}) + 27'(lower_re_negate);
   assign lower_im_sum = bank_lower_im[stage_carrier[4]] + (detect_im_operand ^ {27{lower_im_negate}}) + 27'(lower_im_negate);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[5] or negedge rst_n) begin
     if (!rst_n) begin
-      upper_re[5] <= '0;
-      upper_im[5] <= '0;
-      lower_re[5] <= '0;
-      lower_im[5] <= '0;
       level_upper_re <= '0;
       level_upper_im <= '0;
       level_lower_re <= '0;
       level_lower_im <= '0;
     end else begin
-      upper_re[5] <= upper_re_sum;
-      upper_im[5] <= upper_im_sum;
-      lower_re[5] <= lower_re_sum;
-      lower_im[5] <= lower_im_sum;
       level_upper_re <= saturate12((upper_re_sum >>> 8) >>> block_length);
       level_upper_im <= saturate12((upper_im_sum >>> 8) >>> block_length);
       level_lower_re <= saturate12((lower_re_sum >>> 8) >>> block_length);
@@ -345,29 +358,53 @@ module rx_carrier (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 6; i <= 7; i++) begin
-        upper_re[i] <= '0;
-        upper_im[i] <= '0;
-        lower_re[i] <= '0;
-        lower_im[i] <= '0;
-      end
-    end else begin
-      for (int i = 6; i <= 7; i++) begin
-        upper_re[i] <= upper_re[i-1];
-        upper_im[i] <= upper_im[i-1];
-        lower_re[i] <= lower_re[i-1];
-        lower_im[i] <= lower_im[i-1];
+  for (genvar i = 5; i <= 7; i++) begin : detector_stage
+    logic signed [26:0] next_upper_re;
+    logic signed [26:0] next_upper_im;
+    logic signed [26:0] next_lower_re;
+    logic signed [26:0] next_lower_im;
+    logic signed [26:0] sum_upper_re;
+    logic signed [26:0] sum_upper_im;
+    logic signed [26:0] sum_lower_re;
+    logic signed [26:0] sum_lower_im;
+
+    if (i == 5) begin : integrate
+      assign next_upper_re = upper_re_sum;
+      assign next_upper_im = upper_im_sum;
+      assign next_lower_re = lower_re_sum;
+      assign next_lower_im = lower_im_sum;
+    end else begin : delay
+      assign next_upper_re = upper_re[i-1];
+      assign next_upper_im = upper_im[i-1];
+      assign next_lower_re = lower_re[i-1];
+      assign next_lower_im = lower_im[i-1];
+    end
+
+    always_ff @(posedge stage_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_upper_re <= '0;
+        sum_upper_im <= '0;
+        sum_lower_re <= '0;
+        sum_lower_im <= '0;
+      end else begin
+        sum_upper_re <= next_upper_re;
+        sum_upper_im <= next_upper_im;
+        sum_lower_re <= next_lower_re;
+        sum_lower_im <= next_lower_im;
       end
     end
+
+    assign upper_re[i] = sum_upper_re;
+    assign upper_im[i] = sum_upper_im;
+    assign lower_re[i] = sum_lower_re;
+    assign lower_im[i] = sum_lower_im;
   end
 
   // stage 6: gain sum and rounding
   logic signed [19:0] gain_re;
   logic signed [19:0] gain_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
     if (!rst_n) begin
       gain_re <= '0;
       gain_im <= '0;
@@ -400,7 +437,7 @@ module rx_carrier (
   assign level_lower_im_high = level_lower_im[11:6];
   assign level_lower_im_low = {1'b0, level_lower_im[5:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
     if (!rst_n) begin
       power_upper_high <= '0;
       power_upper_low <= '0;
@@ -424,7 +461,7 @@ module rx_carrier (
   assign gain_re_fits = gain_re[19:13] == {7{gain_re[19]}};
   assign gain_im_fits = gain_im[19:13] == {7{gain_im[19]}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[7] or negedge rst_n) begin
     if (!rst_n) begin
       y_re <= '0;
       y_im <= '0;
@@ -509,33 +546,68 @@ module rx_carrier (
       loop_slope_next = loop_slope_sum[15:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       loop_gain_square_high <= '0;
       loop_gain_square_low <= '0;
-      loop_gain_square <= '0;
-      loop_power_mean <= '0;
-      loop_measure_high <= '0;
-      loop_measure_low <= '0;
-      loop_measure <= '0;
-      loop_gain_step <= '0;
-      loop_slope_step <= '0;
-      loop_gain_sum <= '0;
-      loop_slope_sum <= '0;
-      loop_gain_new <= '0;
-      loop_slope_new <= '0;
     end else begin
       loop_gain_square_high <= 24'(loop_gain_used) * 24'(loop_gain_used[15:8]);
       loop_gain_square_low <= 16'((24'(loop_gain_used) * 24'(loop_gain_used[7:0])) >> 8);
+    end
+  end
+
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_gain_square <= '0;
+      loop_power_mean <= '0;
+    end else begin
       loop_gain_square <= 20'((25'(loop_gain_square_high) + 25'(loop_gain_square_low)) >> 4);
       loop_power_mean <= 24'((25'(bank_power_upper[stage_carrier[1]]) + 25'(bank_power_lower[stage_carrier[1]])) >> 1);
+    end
+  end
+
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_measure_high <= '0;
+      loop_measure_low <= '0;
+    end else begin
       loop_measure_high <= 32'(loop_gain_square) * 32'(loop_power_mean[23:12]);
       loop_measure_low <= 20'((32'(loop_gain_square) * 32'(loop_power_mean[11:0])) >> 12);
+    end
+  end
+
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
+    if (!rst_n)
+      loop_measure <= '0;
+    else
       loop_measure <= loop_measure_sum[31:24] != 8'd0 ? 24'hffffff : loop_measure_sum[23:0];
+  end
+
+  always_ff @(posedge stage_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_gain_step <= '0;
+      loop_slope_step <= '0;
+    end else begin
       loop_gain_step <= loop_error >>> gstep[stage_carrier[4]];
       loop_slope_step <= loop_slope_error >>> kstep[stage_carrier[4]];
+    end
+  end
+
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_gain_sum <= '0;
+      loop_slope_sum <= '0;
+    end else begin
       loop_gain_sum <= 26'(bank_gain_used[stage_carrier[5]]) + 26'(loop_gain_step);
       loop_slope_sum <= 26'(bank_slope_used[stage_carrier[5]]) + 26'(loop_slope_step);
+    end
+  end
+
+  always_ff @(posedge stage_clock[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_gain_new <= '0;
+      loop_slope_new <= '0;
+    end else begin
       loop_gain_new <= loop_gain_next;
       loop_slope_new <= loop_slope_next;
     end

@@ -65,6 +65,23 @@ module tx_carrier (
     end
   end
 
+  // stage clocks
+  // A stage loads only while the stage before it holds a sample. The output stage also loads in the cycle after
+  // its last sample, so Z_re, Z_im and Z_bin are cleared while no sample is out.
+  logic [7:1] stage_load;
+  logic [7:1] stage_clock;
+
+  assign stage_load = {stage_active[6] | stage_active[7], stage_active[5:1], entry_active};
+
+  for (genvar s = 1; s <= 7; s++) begin : stage_gate
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[s])
+    );
+  end
+
   // stage 1: gain partial products
   logic [15:0]        gain_factor;
   logic signed [8:0]  gain_factor_high;
@@ -78,7 +95,7 @@ module tx_carrier (
   assign gain_factor_high = {1'b0, gain_factor[15:8]};
   assign gain_factor_low = {1'b0, gain_factor[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       gain_re_high <= '0;
       gain_re_low <= '0;
@@ -96,7 +113,7 @@ module tx_carrier (
   logic signed [18:0] gain_re;
   logic signed [18:0] gain_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
     if (!rst_n) begin
       gain_re <= '0;
       gain_im <= '0;
@@ -110,20 +127,32 @@ module tx_carrier (
   logic signed [15:0] a_re [3:5];
   logic signed [15:0] a_im [3:5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 3; i <= 5; i++) begin
-        a_re[i] <= '0;
-        a_im[i] <= '0;
-      end
-    end else begin
-      a_re[3] <= saturate16(32'(gain_re));
-      a_im[3] <= saturate16(32'(gain_im));
-      for (int i = 4; i <= 5; i++) begin
-        a_re[i] <= a_re[i-1];
-        a_im[i] <= a_im[i-1];
+  for (genvar i = 3; i <= 5; i++) begin : a_stage
+    logic signed [15:0] next_re;
+    logic signed [15:0] next_im;
+    logic signed [15:0] re;
+    logic signed [15:0] im;
+
+    if (i == 3) begin : saturation
+      assign next_re = saturate16(32'(gain_re));
+      assign next_im = saturate16(32'(gain_im));
+    end else begin : delay
+      assign next_re = a_re[i-1];
+      assign next_im = a_im[i-1];
+    end
+
+    always_ff @(posedge stage_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        re <= '0;
+        im <= '0;
+      end else begin
+        re <= next_re;
+        im <= next_im;
       end
     end
+
+    assign a_re[i] = re;
+    assign a_im[i] = im;
   end
 
   // stage 4: tilt partial products, previous a read before the bank takes this one
@@ -147,7 +176,7 @@ module tx_carrier (
   assign tilt_ap_im_high = tilt_ap_im[15:8];
   assign tilt_ap_im_low = {1'b0, tilt_ap_im[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[4] or negedge rst_n) begin
     if (!rst_n) begin
       tilt_re_high <= '0;
       tilt_re_low <= '0;
@@ -165,7 +194,7 @@ module tx_carrier (
   logic signed [17:0] tilt_re;
   logic signed [17:0] tilt_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[5] or negedge rst_n) begin
     if (!rst_n) begin
       tilt_re <= '0;
       tilt_im <= '0;
@@ -179,7 +208,7 @@ module tx_carrier (
   logic signed [15:0] p_re;
   logic signed [15:0] p_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[6] or negedge rst_n) begin
     if (!rst_n) begin
       p_re <= '0;
       p_im <= '0;
@@ -219,7 +248,7 @@ module tx_carrier (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[7] or negedge rst_n) begin
     if (!rst_n) begin
       Z_re <= '0;
       Z_im <= '0;
