@@ -171,6 +171,7 @@ units: $(SYNTH_DIR)/units/units.rpt
 -include tests/a1_mutants/a1_mutants.mk
 -include tests/mutants.mk
 -include eco/eco_layout.mk
+-include scripts/register_loads.mk
 
 # equivalence of the last netlist of the flow with the rtl
 # The netlist is written from the placed DEF with the flow's own views, in a session of the router.
