@@ -11,6 +11,71 @@ file mkdir $report_dir
 
 set_npc_padding
 
+# clock gates beside their registers
+# Placement leaves a gate near its enable logic, which can be far from the
+# registers that it clocks. Each gate of registers moves to the clock pin
+# nearest the mean place of the pins that it drives, so the tree behind it
+# stays short; the mean itself can fall inside a macro. Gates of SRAM clocks
+# stay where the floorplan put them, beside the macro's buffered pins.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sinks {}
+      break
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      stage_failure "clock pin [[$iterm getInst] getName] of gate [$inst getName] is not placed"
+    }
+    lappend sinks [list $x $y]
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set nearest [lindex [lsort -real -index 0 [lmap sink $sinks {
+    list [expr {abs([lindex $sink 0] - $mean_x) + abs([lindex $sink 1] - $mean_y)}] {*}$sink
+  }]] 0]
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  incr moved_gates
+}
+puts "clock gates moved to their registers: $moved_gates"
+set pinned {}
+foreach inst [$block getInsts] {
+  if {[string match sram_pin_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend pinned $inst
+  }
+}
+detailed_placement
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
+
+# farthest register of each gate, after legalizing
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [[$inst findITerm GCLK] getAvgXY] ok gate_x gate_y
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+}
+puts [format "farthest clock pin from its gate: %.1f um" [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
+
 # clock trees
 # The trees get no non-default rule: with one, in other blocks of this kit,
 # repair after the tree stopped on a database error and global routing on a
@@ -23,6 +88,10 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_sink_cluster_diameter \
   {*}[layout_clock_tree_limits $cts_max_skew $cts_max_slew $cts_max_sink_slew] \
   -apply_ndr none
+# The gated trees of the carrier datapaths and the register file span the
+# channels around several macros, and their longest nets reached 1,400 um
+# with a slew of 0.63 ns at ss. Such wires get repeaters.
+repair_clock_nets -max_wire_length 500
 report_cts -out_file $report_dir/cts.rpt
 
 # every clock has a tree
