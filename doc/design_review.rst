@@ -6,6 +6,12 @@ The plan was reviewed before design work by working concrete cases through it,
 and then corrected. R1 to R10 are the findings of that review. R11 to R14 come
 from a second reading of the corrected plan. Each of them held for the plan and
 is fixed in the design as the *IF Cable Multiplexer Specification* describes.
+R15 to R20 come from the review of the clock gates of release 1.1 (section
+*Test and clock gates* of the specification), which worked cases through the
+specification and the change alone. Its other cases held: the enable timing
+of every new gate, glitches, the outputs and the other stage 7 registers in
+idle cycles, resets while a gate is off, scan shift and capture through the
+gates, every register write, latency and throughput.
 A testbench run is named by its test (``+test=workload`` runs the workload
 run). Sign-off's bench check runs all twelve runs, on the RTL and on both
 netlists, and its power check the workload run alone. The stepping A1 bench
@@ -184,3 +190,60 @@ cover, not its present result.
        sticky, cleared by a write of one and not of zero, a saturation meeting
        a clearing write, each reset alone and in mid-traffic); the A1 change
        takes one spare flop (``make a1-spares``)
+   * - R15
+     - The page gates of the register file take ``addr`` and ``we`` from the
+       ``rclk`` holding registers. The bound between the clocks must reach the
+       gates' enable pins, and ``access`` must stay the input that decides
+       the enable, or a hazard at the edge would clock a whole page.
+     - low
+     - Each page enable is ``access`` and the page decode, and the holding
+       registers settle two converter cycles before ``access`` rises. The
+       crossing bound of the constraints covers every path from ``rclk`` to
+       ``cclk``, gate enables included.
+     - sign-off's slack (gating checks at both corners) and crossings checks,
+       and the registers run
+   * - R16
+     - The stage registers of the gated datapaths differ from the previous
+       revision's in idle cycles, so a proof that maps register to register
+       can't close for ``rx_carrier`` and ``tx_carrier``.
+     - medium
+     - Each changed unit is proved equal to its previous revision at its
+       outputs, with the gates seen as load enables and the stage registers
+       compared only while they hold a sample.
+     - ``make proof-gates`` (tests/gate_proofs), each proof with a control
+       that it finds different, and every bench run
+   * - R17
+     - Gated registers lag the free ones by the gate and the tree behind it,
+       and the direct copies between stages on different gates (``w``, the
+       detector sums, ``a``) have almost no logic, so skew between two gates
+       turns into hold repair and its power.
+     - medium
+     - The tree builder balances the gated branches against the free ones,
+       and hold is repaired at both corners as before. The hold buffers and
+       the power are counted against route_14.
+     - sign-off's slack and clocks checks, and the run record of the layout
+       of release 1.1 (hold buffers, insertion delay and skew)
+   * - R18
+     - A gate moved to the mean place of its registers can land inside a
+       macro when its registers lie in two channels, and legalizing then puts
+       it hundreds of microns from them.
+     - medium
+     - Each gate moves to the clock pin nearest that mean, which always lies
+       in a row, and the flow prints the farthest clock pin from its gate.
+     - the clock tree stage's log and the run record's tree table
+   * - R19
+     - Moving every gate also moves the SRAM clock gates, whose only load is
+       the macro's clock pin, and the legalizing after it can push the
+       ``buf_12`` cells beside the SRAM pins.
+     - medium
+     - Gates of SRAM clocks stay in place, and the SRAM pin buffers are held
+       while the moved gates are legalized.
+     - sign-off's electrical check (0.07 ns at the SRAM address and mask
+       pins)
+   * - R20
+     - The specification listed clock gates for the banks and delay lines
+       only.
+     - low
+     - Section *Test and clock gates* lists the 23 new gates, their enables
+       and their placement.
+     - none needed
