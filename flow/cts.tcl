@@ -13,10 +13,11 @@ set_npc_padding
 
 # clock gates beside their registers
 # Placement leaves a gate near its enable logic, which can be far from the
-# registers that it clocks. Each gate of registers moves to the clock pin
-# nearest the mean place of the pins that it drives, so the tree behind it
-# stays short; the mean itself can fall inside a macro. Gates of SRAM clocks
-# stay where the floorplan put them, beside the macro's buffered pins.
+# registers that it clocks. Each gate of registers moves to the mean place of
+# the clock pins that it drives, so the tree behind it stays short. A mean
+# inside a macro is legalized to the nearest row; moving such gates to their
+# nearest clock pin instead doubled the tree's skew (run record gating_01).
+# Gates of SRAM clocks stay beside the macro's buffered pins.
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -43,10 +44,7 @@ foreach inst [$block getInsts] {
   }
   set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
   set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-  set nearest [lindex [lsort -real -index 0 [lmap sink $sinks {
-    list [expr {abs([lindex $sink 0] - $mean_x) + abs([lindex $sink 1] - $mean_y)}] {*}$sink
-  }]] 0]
-  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  $inst setLocation $mean_x $mean_y
   incr moved_gates
 }
 puts "clock gates moved to their registers: $moved_gates"
@@ -90,8 +88,24 @@ clock_tree_synthesis \
   -apply_ndr none
 # The gated trees of the carrier datapaths and the register file span the
 # channels around several macros, and their longest nets reached 1,400 um
-# with a slew of 0.63 ns at ss. Such wires get repeaters.
-repair_clock_nets -max_wire_length 500
+# with a slew of 0.63 ns at ss. Wires over 700 um get repeaters, sized as the
+# tree's own cells because a clkbuf_2 among them left 0.501 ns at ss; a bound
+# of 500 um added so many that setup missed by 0.34 ns after global routing.
+repair_clock_nets -max_wire_length 700
+set repeater_master [[ord::get_db] findMaster $cts_root_buffer]
+set sized_repeaters 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match wire* [$inst getName]] || ![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $master ne [$repeater_master getName]} {
+    $inst swapMaster $repeater_master
+    incr sized_repeaters
+  }
+}
+puts "clock repeaters sized to $cts_root_buffer: $sized_repeaters"
 report_cts -out_file $report_dir/cts.rpt
 
 # every clock has a tree
