@@ -194,3 +194,50 @@ dict for {clock by_level} $tree_levels {
       [format "%.0f-%.0f" [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] [join $times ", "] $kind_text]
   }
 }
+
+# gated and free branches: levels and the clock's arrival at the register pins, by corner
+foreach clock {cclk rclk} {
+  set ::sinks {}
+  walk [[$block findBTerm $clock] getNet] {}
+  set branches [dict create]
+  foreach sink $::sinks {
+    lassign $sink iterm path
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]
+        || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set branch free
+    foreach inst $path {
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set branch gated
+      }
+    }
+    set pin [get_pins -quiet "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "clock tree report: no timing pin for [[$iterm getInst] getName]"
+    }
+    dict lappend branches $branch [list $pin [llength $path]]
+  }
+  puts "clock $clock by branch"
+  puts [format "  %-6s %6s %-7s %s" branch sinks levels "arrival at register pins, min mean max and skew (ns)"]
+  dict for {branch members} $branches {
+    set depths [lmap member $members {lindex $member 1}]
+    set times {}
+    foreach corner $::corners {
+      set values {}
+      foreach member $members {
+        set time [output_arrival [lindex $member 0] $corner $clock]
+        if {$time eq ""} {
+          error "clock tree report: no arrival at [get_full_name [lindex $member 0]] at $corner"
+        }
+        lappend values $time
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend times [format "%s %.3f %.3f %.3f, %.3f" $corner $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        $high [expr {$high - $low}]]
+    }
+    puts [format "  %-6s %6d %-7s %s" $branch [llength $members] \
+      "[tcl::mathfunc::min {*}$depths]-[tcl::mathfunc::max {*}$depths]" [join $times "; "]]
+  }
+}
