@@ -409,10 +409,53 @@ proc to_um {place} {
   return [list [expr {[lindex $place 0] / double($::dbu)}] [expr {[lindex $place 1] / double($::dbu)}]]
 }
 
+# A logic cell that drives a kept net is often small, and repair may have put
+# a buffer or inverter of four drives or more on the net. Below that drive the
+# signal is taken after the strong copy nearest the place, so that the new load
+# doesn't slow the cell's own net. Returns the net and whether it carries the
+# signal inverted.
+proc drive_of {inst} {
+  if {[regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive]} {
+    return $drive
+  }
+  return 0
+}
+
+proc buffered_copy {net place} {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL" || [string match $::spare_prefix* [[$driver getInst] getName]]
+      || [drive_of [$driver getInst]] >= 4} {
+    return [list $net 0]
+  }
+  set best [list $net 0]
+  set best_distance ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind] || [drive_of $inst] < 4
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set copy [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+    if {$copy eq "NULL"} {
+      continue
+    }
+    set copy_distance [distance [inst_centre $inst] $place]
+    if {$best_distance eq "" || $copy_distance < $best_distance} {
+      set best [list $copy [expr {$kind eq "inv"}]]
+      set best_distance $copy_distance
+    }
+  }
+  return $best
+}
+
 # The signal of a net near a place, inverted if asked (1), or not (0), or as
 # it comes (any); returns the net and whether it is inverted.
 set relay_count 0
 proc relay {net place change polarity} {
+  lassign [buffered_copy $net $place] net inverted
   set from [driver_place $net]
   set driver [driver_iterm $net]
   if {$driver ne "NULL" && [string match $::spare_prefix* [[$driver getInst] getName]]} {
@@ -431,7 +474,7 @@ proc relay {net place change polarity} {
   foreach name $path {
     dict set ::spares $name [list inv_2 taken $change]
   }
-  if {$polarity ne "any" && [llength $path] % 2 != $polarity} {
+  if {$polarity ne "any" && ($inverted + [llength $path]) % 2 != $polarity} {
     set last [expr {[llength $path] ? [inst_centre [$::block findInst [lindex $path end]]] : $from}]
     lappend path [[take_spare inv_2 [list [list {*}$last 1] [list {*}$place 1]] $change] getName]
   }
@@ -441,7 +484,7 @@ proc relay {net place change polarity} {
     use_spare [$::block findInst $name] [list A $signal Y $output]
     set signal $output
   }
-  return [list $signal [expr {[llength $path] % 2}]]
+  return [list $signal [expr {($inverted + [llength $path]) % 2}]]
 }
 
 proc site_point {place} {
