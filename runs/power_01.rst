@@ -424,9 +424,14 @@ Trial K asked synthesis to turn register enables into clock gates. Of the
 lines' control, the return loop banks and the transmit carrier banks), and
 synthesis found enables for only 43 more, the register bridge's ``rclk``
 holding registers, which load once a handshake anyway. Most of the other
-6,083 bits load in every cycle by the RTL: the polyphase lanes, the bin
-transforms and the carrier datapaths take a sample each clock. The register
-file's 839 bits are the exception. They load only on register writes, and
+6,083 bits are clocked in every cycle by the RTL, and the polyphase lanes and
+the bin transforms take new data in nearly every cycle. The carrier datapaths
+don't. ``rx_carrier`` enters a sample only while ``entry_active`` is high (4
+cycles in every 8) and ``tx_carrier`` only in frame cycles 3 to 6, yet the
+registers of their stages 1 to 7 were clocked in every cycle, so about half
+of their clock power served no new data (corrected after this record was
+first written; run record gating_01 measures it). The register
+file's 839 bits are the other exception. They load only on register writes, and
 synthesis of the register file alone put 819 of them behind 100 gates, but in
 the whole design it took none of their enables, also with the crossing
 constraints left out, with the two clocks timed as one and with its register
