@@ -228,9 +228,11 @@ cover, not its present result.
        macro when its registers lie in two channels, and legalizing then puts
        it hundreds of microns from them.
      - medium
-     - Each gate moves to the clock pin nearest that mean, which always lies
-       in a row, and the flow prints the farthest clock pin from its gate.
-     - the clock tree stage's log and the run record's tree table
+     - Moving each gate to the clock pin nearest that mean was tried and
+       doubled the tree's skew, so gates stay at the mean and a mean inside a
+       macro is legalized to the nearest row. The flow prints the farthest
+       clock pin from its gate (1,206 um on route_15).
+     - the clock tree stage's log and the tree trials of run record gating_01
    * - R19
      - Moving every gate also moves the SRAM clock gates, whose only load is
        the macro's clock pin, and the legalizing after it can push the

@@ -86,7 +86,7 @@ tap adds about 1,900 cells to the two banks together. Neither value reaches the
 target of about 39,000 placed cells with spares, mainly because the return
 carrier datapath takes about 14,300 cells against the 5,500 estimated.
 
-The routed layout counts 73,718 cells without fill and taps (run route_14,
+The routed layout counts 78,473 cells without fill and taps (run route_15,
 the layout of release 1.1), and that is the block's size. The kinds below are
 counted by ``scripts/count_cells.tcl`` from the names that the flow gives the
 cells it adds. Release 1.0 (route_13) counted 75,505.
@@ -96,18 +96,18 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
    :widths: 40 15 15 15 15
 
    * - kind
-     - cells, route_14
-     - area (um2), route_14
+     - cells, route_15
+     - area (um2), route_15
      - cells, route_13
      - area (um2), route_13
    * - synthesized logic and registers, as scan flops
-     - 40,559
-     - 520,923
+     - 42,019
+     - 527,696
      - 40,066
      - 520,709
    * - setup repair (buffers and gates of timing repair)
-     - 22,592
-     - 136,020
+     - 24,163
+     - 146,235
      - 24,665
      - 149,990
    * - spares and their ties
@@ -116,23 +116,23 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
      - 4,908
      - 47,911
    * - slew, load and wire repair
-     - 2,160
-     - 16,617
+     - 2,159
+     - 16,581
      - 2,280
      - 17,679
    * - clock tree
-     - 1,290
-     - 16,791
+     - 1,872
+     - 21,491
      - 1,561
      - 23,700
    * - hold buffers
-     - 1,672
-     - 6,898
+     - 2,696
+     - 12,344
      - 1,444
      - 5,892
    * - scan enable tree
-     - 344
-     - 3,311
+     - 386
+     - 3,134
      - 383
      - 3,363
    * - SRAM pin buffers
@@ -141,18 +141,18 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
      - 104
      - 2,082
    * - antenna repair
-     - 47
-     - 289
+     - 101
+     - 472
      - 52
      - 268
    * - port buffers
-     - 42
-     - 315
+     - 65
+     - 488
      - 42
      - 315
    * - total
-     - 73,718
-     - 751,158
+     - 78,473
+     - 778,434
      - 75,505
      - 771,910
 
@@ -163,7 +163,9 @@ more on logic (run power_01), so it stays. Hold buffers fell from 2,507 to
 1,444 once the scan chains were put in order by clock leaf after the tree.
 Clock tree cells fell from 2,377 to 1,561 with leaf clusters of 100 um, and to
 1,290 when the leaves aimed at a slew of 200 ps at ss in place of 150 ps
-(run power_01).
+(run power_01). The 23 clock gates of release 1.1 took them to 1,872 and the
+hold buffers from 1,672 to 2,696, since each gate drives a tree of its own
+across its registers' channels (run record gating_01).
 
 Notation
 ========
@@ -1291,16 +1293,18 @@ about 2,530 um long, which raises the figure to 0.28 um per mW.
 Status
 ======
 
-The RTL is frozen at commit 79b39ed, with TAPS = 3. From the freeze on, the
+The RTL is frozen at commit c69829c, with TAPS = 3. That commit added the
+clock gates of the carrier datapath stages and of the register file's pages
+for the power goal of release 1.1 (run record gating_01), and moved the freeze
+from commit 79b39ed, which release 1.0 was built from. From the freeze on, the
 outline is fixed at a die of 2,532.76 x 1,583.04 um, and an RTL change needs
 a reason from a report, a review finding or a failing test. Release 1.0 has
 A0 on run route_13 and A1 as the metal-only change of it that run eco_a1 makes
-from spares. The layout of release 1.1 is run route_14, the same RTL with the
+from spares. The layout of release 1.1 is run route_15, the gated RTL with the
 clock leaves of run power_01, and its A1 takes 28 gates for the pilot-loss
-hold and 24 gates and one flop for the clip flag. The results of the whole
-sign-off of both steppings, and of the release runs of 1.0, are given in the
-README with the commit of each run. Sign-off judges power against at most
-93.9 mW, which route_14 misses at 99.6 mW, so release 1.1 is not signed off.
+hold and 27 gates and one flop for the clip flag. The results of the whole
+sign-off of both steppings and of the release runs are given in the README
+with the commit of each run. Sign-off judges power against at most 93.9 mW.
 The re-pipelining proof of the inverse transform decides by the stage method.
 Figures that rest on the SRAM's typical-only view are estimates. The spare
 grid as built is 45 um in the open slot, with several lines in each channel

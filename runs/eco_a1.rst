@@ -1,5 +1,5 @@
-Stepping A1, metal-only change of route_13 and route_14
-======================================================
+Stepping A1, metal-only change of route_13, route_14 and route_15
+=================================================================
 
 Run eco_a1 makes stepping A1 from the routed A0 database of run route_13 with
 ``make a1-eco`` (``eco/a1_eco.tcl``, 4 threads). It finds the kept nets of the
@@ -184,3 +184,24 @@ No cell was added, removed, moved or resized, no other net was rerouted, and
 Counted with free spares alone, 427 of the 13,603 windows of this A1 fall
 short of 12 gates or 2 flops, and each holds at least 9 gates and 1 flop (run
 signoff_06). Its sign-off and own checks are in runs/signoff_06.rst.
+
+A1 on route_15
+--------------
+
+Route_15 is the layout of the gated RTL (run record gating_01), and the A1
+patch applies to it with the same content. The first ``make a1-eco`` on it
+failed in its fourth pass. The clip flag's ``sticky_rd_sel`` is driven by an
+``and3b_1``, and the tap beside that cell took its net to 0.519 ns at ss. The
+shorter hops that pass 3 set for the net's box left no free inverter within
+44 um of the cell, so no relay chain could start there. The change now takes a
+kept net's signal after a buffer or inverter of four drives or more on the net
+where the net's own driver is smaller, choosing the one nearest the relays'
+target. Here that is the ``inv_6`` that repair put beside the cell, taken
+inverted, which the relays' polarity counts. Pass 1 then left a spare that the
+router could not reach, pass 2 router violations beside ``spare_0651``, and
+passes 3 and 4 two and four pins over the slew limit. Pass 5 ended with no
+router violation and every changed pin within its limits. The hold takes 28
+spare gates and the clip flag 27 gates and one flop, no cell was added,
+removed, moved or resized, no other net was rerouted, and 123 nets were
+touched. Its sign-off and own checks are in runs/signoff_08.rst.
+
