@@ -2,9 +2,9 @@
 MUTANT_DIR ?= $(BUILD)/mutants
 MUTANT_CASES := tests/cases
 
-.PHONY: mutants mutant-8 mutant-13 mutant-26 mutant-31
+.PHONY: mutants mutant-8 mutant-13 mutant-26 mutant-31 mutant-107
 
-mutants: mutant-8 mutant-13 mutant-26 mutant-31
+mutants: mutant-8 mutant-13 mutant-26 mutant-31 mutant-107
 
 # mutated copy of the rtl
 $(MUTANT_DIR)/%/rtl.stamp: $(SOURCES) $(MUTANT_CASES)/mutant%.patch
@@ -60,3 +60,27 @@ mutant-26: $(MUTANT_DIR)/26/rtl.stamp $(MUTANT_DIR)/26_control/rtl.stamp
 mutant-31:
 	tests/mutants/prove_unit.sh $(MUTANT_DIR)/31 transmit_line $(MUTANT_CASES)/mutant31.patch
 	tests/mutants/prove_unit.sh --differs $(MUTANT_DIR)/31-control transmit_line $(MUTANT_CASES)/mutant31_control.patch
+
+# Return stage 7 loaded on stage_active[6] alone. The stage then keeps its last carrier's saturation flag in the
+# idle cycles, where stage_carrier names carrier 0, so STICKY shows carrier 0 saturated. The bench saturates every
+# carrier at once and can't see that. The directed test saturates carrier 3 with carrier 0 off, and must pass on
+# the rtl and fail on the mutant for the flag of carrier 0.
+IDLE_SATURATION_TEST := tests/mutants/idle_saturation_tb.sv
+
+# $(1) folder, $(2) sources
+idle_saturation_build = mkdir -p $(1); \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --top-module idle_saturation_tb \
+    -j 4 --Mdir $(1)/obj -o test -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1' -Irtl -I. \
+    $(BENCH_MODELS) $(2) $(IDLE_SATURATION_TEST) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+mutant-107: $(MUTANT_DIR)/107/rtl.stamp $(IDLE_SATURATION_TEST)
+	$(call idle_saturation_build,$(MUTANT_DIR)/107/rtl-test,$(SOURCES))
+	$(MUTANT_DIR)/107/rtl-test/obj/test +verilator+seed+1 > $(MUTANT_DIR)/107/rtl-test/test.log 2>&1 \
+	  || { grep '^TEST' $(MUTANT_DIR)/107/rtl-test/test.log; echo "mutant 107: the test fails on the rtl"; exit 1; }
+	grep '^TEST PASS' $(MUTANT_DIR)/107/rtl-test/test.log
+	$(call idle_saturation_build,$(MUTANT_DIR)/107/mutant-test,$(addprefix $(MUTANT_DIR)/107/,$(SOURCES)))
+	if $(MUTANT_DIR)/107/mutant-test/obj/test +verilator+seed+1 > $(MUTANT_DIR)/107/mutant-test/test.log 2>&1; then \
+	  echo "mutant 107: the test passes on the mutant"; exit 1; fi
+	grep '^TEST FAIL: carrier 0 is off but its saturation flag is set' $(MUTANT_DIR)/107/mutant-test/test.log
+
