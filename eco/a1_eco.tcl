@@ -454,8 +454,12 @@ proc buffered_copy {net place} {
 # The signal of a net near a place, inverted if asked (1), or not (0), or as
 # it comes (any); returns the net and whether it is inverted.
 set relay_count 0
-proc relay {net place change polarity} {
-  lassign [buffered_copy $net $place] net inverted
+proc relay {net place change polarity {copy 1}} {
+  if {$copy} {
+    lassign [buffered_copy $net $place] net inverted
+  } else {
+    set inverted 0
+  }
   set from [driver_place $net]
   set driver [driver_iterm $net]
   if {$driver ne "NULL" && [string match $::spare_prefix* [[$driver getInst] getName]]} {
@@ -778,7 +782,9 @@ lassign [relay $read_n $read_site clip any] read_far read_relayed
 # the layout what it means in the A1 netlist, and the A0 bit is renamed.
 set read_name [$read_net getName]
 $read_net rename a1_clip_rdata_31_a0
-set read_old [relay $read_net $read_site clip any]
+# The A0 bit is taken from its own net, since its loads, buffers and inverters
+# of repair among them, move to the A1 bit.
+set read_old [relay $read_net $read_site clip any 0]
 set read_bit [join_or [list $read_far [expr {!$read_relayed}]] $read_old $read_site clip $read_name]
 foreach iterm $read_loads {
   wire_pin [$iterm getInst] [[$iterm getMTerm] getName] $read_bit
