@@ -34,12 +34,13 @@ from its timing models or from its netlist and SPEF.
      - scan shift, each chain on one clock
 
 The clock trees start at the pins, ``cclk`` on the west edge and ``rclk`` on
-the north edge. The root ``clkbuf_16`` of ``rclk`` stands beside its pin, and
-that of ``cclk`` about 220 um north of its pin. The chip must balance
-its own clock to the block's insertion delay below. The mean arrival is that
-of sign-off at each corner; the earliest and latest register arrivals are the
-flow's figures on the same layout (run route_14, extracted with the corner's
-rules and the 5% derate), and the typical corner has no such figure.
+the north edge. The root ``clkbuf_16`` of each stands beside its pin. The chip
+must balance its own clock to the block's insertion delay below. The mean
+arrival is that of sign-off at each corner (run signoff_08); the earliest and
+latest register arrivals come from ``make report-clock-tree`` on sign-off's
+extracted parasitics of the same layout (run route_15), and the typical corner
+has no such figure. The two measures differ by up to 0.03 ns, so the mean of
+``rclk`` at ss lies just under the report's range.
 
 .. list-table::
    :header-rows: 1
@@ -50,38 +51,40 @@ rules and the 5% derate), and the typical corner has no such figure.
      - earliest to latest register (ns)
    * - ``cclk``
      - ss_100C_1v60
-     - 4.94
-     - 4.46 to 5.41
+     - 6.02
+     - 5.93 to 6.93
    * - ``cclk``
      - tt_025C_1v80
-     - 2.75
+     - 3.34
      -
    * - ``cclk``
      - ff_n40C_1v95
-     - 1.82
-     - 1.63 to 1.92
+     - 2.18
+     - 2.14 to 2.49
    * - ``rclk``
      - ss_100C_1v60
-     - 1.33
-     - 1.20 to 1.45
+     - 0.79
+     - 0.82 to 0.84
    * - ``rclk``
      - tt_025C_1v80
-     - 0.74
+     - 0.44
      -
    * - ``rclk``
      - ff_n40C_1v95
-     - 0.49
-     - 0.44 to 0.53
+     - 0.30
+     - 0.31 to 0.32
 
-Sign-off measures 0.45 ns of skew between the registers of ``cclk`` that
-share a path and 0.16 ns between the registers of each port group (run
-signoff_06). Release 1.0 (route_13) had 0.30 ns and 0.17 ns, with mean arrivals
-of 4.81, 2.68 and 1.78 ns for ``cclk`` at ss, tt and ff. The tree is the tree
-builder's own, 13 to 16 cells from the pin to a register, with the leaves
-aiming at 200 ps at ss. A built trunk from the pin was tried and not kept,
-because the trees behind the four return loop-bank gates take 2.2 to 2.6 ns
-and the tree builder balances the gated branches only from the clock's source
-(run power_01).
+Sign-off measures 0.95 ns of skew between the registers of ``cclk`` that
+share a path and 0.48 ns between the registers of each port group (run
+signoff_08). Route_14, the earlier layout of release 1.1 without the clock
+gates of the datapath stages and register pages, had 0.45 and 0.16 ns with a
+mean ``cclk`` arrival of 4.94 ns at ss, and release 1.0 (route_13) 0.30 and
+0.17 ns with 4.81, 2.68 and 1.78 ns at ss, tt and ff. The tree is the tree
+builder's own, 15 to 19 cells from the pin to a register, with the leaves
+aiming at 200 ps at ss. Each clock gate of registers stands at the mean place
+of the registers that it clocks, and the tree behind each gate spans its
+registers' channels, so the tree is deeper and later than before (run record
+gating_01).
 
 The port budgets of the interface are met against the mean clock arrival of
 each port group's registers, as the sign-off command measures them, so the

@@ -197,11 +197,17 @@ shorter hops that pass 3 set for the net's box left no free inverter within
 kept net's signal after a buffer or inverter of four drives or more on the net
 where the net's own driver is smaller, choosing the one nearest the relays'
 target. Here that is the ``inv_6`` that repair put beside the cell, taken
-inverted, which the relays' polarity counts. Pass 1 then left a spare that the
-router could not reach, pass 2 router violations beside ``spare_0651``, and
-passes 3 and 4 two and four pins over the slew limit. Pass 5 ended with no
-router violation and every changed pin within its limits. The hold takes 28
-spare gates and the clip flag 27 gates and one flop, no cell was added,
-removed, moved or resized, no other net was rerouted, and 123 nets were
-touched. Its sign-off and own checks are in runs/signoff_08.rst.
+inverted, which the relays' polarity counts.
 
+That change then ended in its fifth pass, but A1's sign-off found a
+combinational loop in it (run signoff_08). The A0 value of ``rdata_next[31]``
+had been taken after the ``inv_4`` that repair put on that net, and that
+inverter, a load of the net, moved with the other loads to the A1 bit, so the
+new NAND fed itself. The A0 bit is now taken from its own net. In the run that
+followed, pass 1 left a spare that the router could not reach, pass 2 router
+violations beside ``spare_0651``, and passes 3 and 4 four pins each over the
+slew limit. Pass 5 ended with no router violation and every changed pin within
+its limits. The hold takes 28 spare gates and the clip flag 27 gates and one
+flop, no cell was added, removed, moved or resized, no other net was rerouted,
+and 124 nets were touched. Its sign-off and own checks are in
+runs/signoff_08.rst.

@@ -63,3 +63,5 @@ route_14,route,0.226,0.000,0.126,4264,0,776253
 signoff_06,signoff,0.453,,0.094,,0,776253
 eco_a1_route_14,eco,0.454,,0.094,,0,776253
 signoff_07,signoff,0.453,,0.094,,0,776253
+route_15,route,0.493,0.000,0.109,2464,0,803529
+signoff_08,signoff,0.691,,0.106,,0,803529
