@@ -65,3 +65,5 @@ eco_a1_route_14,eco,0.454,,0.094,,0,776253
 signoff_07,signoff,0.453,,0.094,,0,776253
 route_15,route,0.493,0.000,0.109,2464,0,803529
 signoff_08,signoff,0.691,,0.106,,0,803529
+eco_a1_route_15,eco,0.696,,0.106,,0,803529
+signoff_09,signoff,0.691,,0.106,,0,803529
