@@ -12,42 +12,89 @@ file mkdir $report_dir
 set_npc_padding
 
 # clock gates beside their registers
-# Placement leaves a gate near its enable logic, which can be far from the
-# registers that it clocks. Each gate of registers moves to the mean place of
-# the clock pins that it drives, so the tree behind it stays short. A mean
-# inside a macro is legalized to the nearest row; moving such gates to their
-# nearest clock pin instead doubled the tree's skew (run record gating_01).
-# Gates of SRAM clocks stay beside the macro's buffered pins.
+# Placement leaves a gate near its enable logic, and the registers of one
+# gated group can lie across half the die (the stage registers of the shared
+# receive datapath span 900 x 1,100 um). A gate that drives them all needs a
+# deep tree of its own, which the tree builder then balances by reaching the
+# gates early and the free registers late. Each gate of registers is
+# therefore copied for each compact cluster of its clock pins: the pins are
+# split in halves along the longer side of their box until a part has at most
+# $gate_copy_size pins within $gate_copy_span um of half-perimeter, and each
+# part gets its own copy of the gate, on the same clock, enable and test
+# enable, at the mean place of its pins. The first part keeps the gate of the
+# netlist. Gates of SRAM clocks stay beside the macro's buffered pins.
+proc split_clock_pins {pins size span} {
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set count [llength $pins]
+  if {$count < 2 || ($count <= $size && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
+  set half [expr {$count / 2}]
+  return [concat [split_clock_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_clock_pins [lrange $sorted $half end] $size $span]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set gate_copies 0
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
-  set sinks {}
+  set pins {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      set sinks {}
+      set pins {}
       break
     }
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
       stage_failure "clock pin [[$iterm getInst] getName] of gate [$inst getName] is not placed"
     }
-    lappend sinks [list $x $y]
+    lappend pins [list $iterm $x $y]
   }
-  if {[llength $sinks] == 0} {
+  if {[llength $pins] == 0} {
     continue
   }
-  set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
-  set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-  $inst setLocation $mean_x $mean_y
+  set parts [split_clock_pins $pins $gate_copy_size [expr {$gate_copy_span * $dbu}]]
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      foreach name {CLK GATE SCE} {
+        [$gate findITerm $name] connect [[$inst findITerm $name] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach pin $part {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set count [llength $part]
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap pin $part {lindex $pin 1}]] / $count}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap pin $part {lindex $pin 2}]] / $count}]
+    $gate setLocation $mean_x $mean_y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
   incr moved_gates
 }
-puts "clock gates moved to their registers: $moved_gates"
+puts "clock gates moved to their registers: $moved_gates, copies made: $gate_copies"
 set pinned {}
 foreach inst [$block getInsts] {
   if {[string match sram_pin_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -96,7 +143,7 @@ set repeater_master [[ord::get_db] findMaster $cts_root_buffer]
 set sized_repeaters 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match wire* [$inst getName]] || ![string match sky130_fd_sc_hd__clkbuf_* $master]} {
+  if {![string match wire* [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -115,8 +162,61 @@ foreach clock {cclk rclk} {
   }
 }
 
+# root buffers at their clock pins
+# The tree builder placed the root buffer of cclk 360 um from its pin, and the
+# port's driver then reached the root with 0.56 ns of slew at ss. Each root
+# buffer moves to its pin and is legalized to the nearest free site; that of
+# cclk lands at the edge of the inverse transform's region, 190 um from the
+# pin, since the region is still held at this point.
+set roots {}
+foreach clock {cclk rclk} {
+  set bterm [$block findBTerm $clock]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set core [$block getCoreArea]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    lappend roots $inst
+  }
+}
+puts "root buffers moved to their clock pins: [llength $roots]"
+detailed_placement
+foreach inst $roots {
+  lassign [$inst getLocation] x y
+  puts [format "  %s at (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # legal places for the tree
 detailed_placement
+
+# unit regions
+# The regions hold a unit's cells together in global placement and the tree
+# is built around them. Kept after that, they keep out every cell that joins
+# no group: repair buffers of the inverse transform's nets were legalized in a
+# band along the region's edge, up to 200 um from their pins, while the region
+# itself was 30% full. With the tree built, the regions are taken away.
+set regions 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+    incr regions
+  }
+}
+puts "unit regions removed after the tree: $regions"
 
 # constraints behind the tree: propagated clocks, ports at the mean arrival
 set ::clock_tree_built 1
@@ -327,17 +427,55 @@ for {set index 0} {$index < [llength $scan_chains]} {incr index} {
     set name [expr {[info exists next_flop($name)] ? $next_flop($name) : ""}]
   }
 
-  # leaves in the order in which the chain first meets them; the last flop
-  # stays last, since repair may have given its output net other loads on the
-  # way to the scan output
+  # Leaves are taken nearest first. From the first flop, at the scan input,
+  # the next leaf is the one whose box of flops lies nearest to the chain's
+  # end so far, and the flops of a leaf follow each other nearest first. The
+  # last flop stays last, since repair may have given its output net other
+  # loads on the way to the scan output.
   set leaf_flops [dict create]
   foreach name [lrange $flops 0 end-1] {
-    set leaf [[[$block findInst $name] findITerm CLK] getNet]
-    dict lappend leaf_flops $leaf $name
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign [$clock_pin getAvgXY] ok x y
+    dict lappend leaf_flops [$clock_pin getNet] [list $name $x $y]
+  }
+  set leaves {}
+  dict for {leaf members} $leaf_flops {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    lappend leaves [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $members]
   }
   set ordered {}
-  dict for {leaf names} $leaf_flops {
-    lappend ordered {*}$names
+  set first_pin [[$block findInst [lindex $flops 0]] findITerm CLK]
+  lassign [$first_pin getAvgXY] ok at_x at_y
+  while {[llength $leaves] > 0} {
+    set nearest_leaf 0
+    set nearest Inf
+    for {set position 0} {$position < [llength $leaves]} {incr position} {
+      lassign [lindex $leaves $position] x0 y0 x1 y1
+      set distance [expr {max($x0 - $at_x, 0, $at_x - $x1) + max($y0 - $at_y, 0, $at_y - $y1)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_leaf $position
+      }
+    }
+    set left [lindex $leaves $nearest_leaf 4]
+    set leaves [lreplace $leaves $nearest_leaf $nearest_leaf]
+    while {[llength $left] > 0} {
+      set nearest_index 0
+      set nearest Inf
+      for {set position 0} {$position < [llength $left]} {incr position} {
+        lassign [lindex $left $position] name x y
+        set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set nearest_index $position
+        }
+      }
+      lassign [lindex $left $nearest_index] name at_x at_y
+      lappend ordered $name
+      set left [lreplace $left $nearest_index $nearest_index]
+    }
   }
   lappend ordered [lindex $flops end]
 

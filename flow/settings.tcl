@@ -294,6 +294,13 @@ proc read_corner_views {} {
   read_liberty -corner fast $::sram_lib
 }
 
+# copies of the clock gates, by clusters of their registers
+# Copies for parts of at most 96 registers within 400 um (271 copies) gave
+# the most even tree, but their clock pins drew 1.0 mW more (run record
+# gating_02). Parts within 800 um, of at most 256 registers, give 99 copies.
+set gate_copy_size 256
+set gate_copy_span 800.0
+
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
