@@ -48,6 +48,11 @@ proc walk {net path} {
       if {[string match *mux2* $master] && [[$iterm getMTerm] getName] ni {A0 A1}} {
         continue
       }
+      # a load cell whose output is left open (the router's antenna loads)
+      if {[$out getNet] eq "NULL"} {
+        incr ::open_loads
+        continue
+      }
       walk [$out getNet] [concat $path [list $inst]]
     } else {
       lappend ::sinks [list $iterm $path]
@@ -57,6 +62,7 @@ proc walk {net path} {
 
 foreach clock {cclk rclk} {
   set ::sinks {}
+  set ::open_loads 0
   set port_net [[$block findBTerm $clock] getNet]
   walk $port_net {}
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
@@ -94,6 +100,7 @@ foreach clock {cclk rclk} {
   foreach kind [lsort [array names kinds]] {
     puts [format "  sinks that are %s: %d" $kind $kinds($kind)]
   }
+  puts "  load cells with an open output: $::open_loads"
 
   # the first cells from the pin
   set first {}
