@@ -84,14 +84,18 @@ a1-spares:
 # The netlist is written from the DEF with the flow's views, and the cells without logic are left out. The spare
 # flop of the clip flag keeps its name in the layout, since a renamed cell counts as removed there, and takes the
 # name of the A1 register only in this netlist, so that the equivalence tool pairs the two by the synthesis record.
+# The copies of clock gates that the clock tree stage makes are joined back into their gates in this netlist
+# (scripts/merge_gate_copies.tcl, which first shows each copy to be the same cell on the same inputs): with 99
+# copies in it, the proof of the A1 layout left 111 points undecided in its 900 s (run signoff_10).
 $(A1_EQUIV)/layout.v: $(A1_LAYOUT)/final.def $(A1_LAYOUT)/reports/spare_map.csv $(BUILD)/a1/synth/registers.tsv \
-    $(SRAM_LEF) $(CELL_LEF)
+    $(SRAM_LEF) $(CELL_LEF) scripts/merge_gate_copies.tcl
 	@mkdir -p $(@D)
 	flop=$$(awk -F, '$$7 == "used" && $$8 == "clip" && $$3 == "flop" { print $$1 }' $(A1_LAYOUT)/reports/spare_map.csv); \
 	register=$$(awk -F'\t' '$$1 == "u_reg_file.tx_clip" { print $$3 }' $(BUILD)/a1/synth/registers.tsv); \
 	test -n "$$flop" -a -n "$$register" || { echo "a1-equiv: no spare flop or register of the clip flag"; exit 1; }; \
 	printf '%s\n' 'source flow/settings.tcl' 'read_design_views' 'read_def $(A1_LAYOUT)/final.def' \
-	  "[[ord::get_db_block] findInst $$flop] rename {$$register}" 'write_verilog $(@D)/layout_full.v' > $(@D)/netlist.tcl
+	  "[[ord::get_db_block] findInst $$flop] rename {$$register}" 'source scripts/merge_gate_copies.tcl' \
+	  'write_verilog $(@D)/layout_full.v' > $(@D)/netlist.tcl
 	$(a1_run) $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 	grep -v -E '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_[0-9]+ [^ ]+ \(\);$$' $(@D)/layout_full.v > $@
 
