@@ -230,9 +230,12 @@ cover, not its present result.
      - medium
      - Moving each gate to the clock pin nearest that mean was tried and
        doubled the tree's skew, so gates stay at the mean and a mean inside a
-       macro is legalized to the nearest row. The flow prints the farthest
-       clock pin from its gate (1,206 um on route_15).
-     - the clock tree stage's log and the tree trials of run record gating_01
+       macro is legalized to the nearest row. Since route_16 each gate is
+       copied for parts of its registers within 800 um, each copy at its
+       part's mean. The flow prints the farthest clock pin from its gate
+       (1,206 um on route_15, 618 um on route_16).
+     - the clock tree stage's log and the tree trials of run records
+       gating_01 and gating_02
    * - R19
      - Moving every gate also moves the SRAM clock gates, whose only load is
        the macro's clock pin, and the legalizing after it can push the

@@ -34,13 +34,16 @@ from its timing models or from its netlist and SPEF.
      - scan shift, each chain on one clock
 
 The clock trees start at the pins, ``cclk`` on the west edge and ``rclk`` on
-the north edge. The root ``clkbuf_16`` of each stands beside its pin. The chip
+the north edge. The root ``clkbuf_16`` of ``rclk`` stands beside its pin, and
+that of ``cclk`` on the west edge 180 um north of its pin, where the inverse
+transform's placement region ends. The chip
 must balance its own clock to the block's insertion delay below. The mean
-arrival is that of sign-off at each corner (run signoff_08); the earliest and
+arrival is that of sign-off at each corner (run signoff_10); the earliest and
 latest register arrivals come from ``make report-clock-tree`` on sign-off's
-extracted parasitics of the same layout (run route_15), and the typical corner
-has no such figure. The two measures differ by up to 0.03 ns, so the mean of
-``rclk`` at ss lies just under the report's range.
+extracted parasitics of the same layout (run route_16), and the typical corner
+has no such figure. The two measures differ: the report's own mean of the
+``cclk`` registers at ss is 5.21 ns against sign-off's 4.97 ns, and sign-off's
+mean of ``rclk`` at ss lies 0.02 ns under the report's range.
 
 .. list-table::
    :header-rows: 1
@@ -51,40 +54,40 @@ has no such figure. The two measures differ by up to 0.03 ns, so the mean of
      - earliest to latest register (ns)
    * - ``cclk``
      - ss_100C_1v60
-     - 6.02
-     - 5.93 to 6.93
+     - 4.97
+     - 4.90 to 5.87
    * - ``cclk``
      - tt_025C_1v80
-     - 3.34
+     - 2.77
      -
    * - ``cclk``
      - ff_n40C_1v95
-     - 2.18
-     - 2.14 to 2.49
+     - 1.83
+     - 1.78 to 2.19
    * - ``rclk``
      - ss_100C_1v60
-     - 0.79
-     - 0.82 to 0.84
+     - 0.73
+     - 0.75 to 0.77
    * - ``rclk``
      - tt_025C_1v80
-     - 0.44
+     - 0.41
      -
    * - ``rclk``
      - ff_n40C_1v95
-     - 0.30
-     - 0.31 to 0.32
+     - 0.28
+     - 0.29 to 0.29
 
-Sign-off measures 0.95 ns of skew between the registers of ``cclk`` that
-share a path and 0.48 ns between the registers of each port group (run
-signoff_08). Route_14, the earlier layout of release 1.1 without the clock
+Sign-off measures 0.92 ns of skew between the registers of ``cclk`` that
+share a path and 0.28 ns between the registers of each port group (run
+signoff_10). Route_14, the earlier layout of release 1.1 without the clock
 gates of the datapath stages and register pages, had 0.45 and 0.16 ns with a
-mean ``cclk`` arrival of 4.94 ns at ss, and release 1.0 (route_13) 0.30 and
-0.17 ns with 4.81, 2.68 and 1.78 ns at ss, tt and ff. The tree is the tree
-builder's own, 15 to 19 cells from the pin to a register, with the leaves
-aiming at 200 ps at ss. Each clock gate of registers stands at the mean place
-of the registers that it clocks, and the tree behind each gate spans its
-registers' channels, so the tree is deeper and later than before (run record
-gating_01).
+mean ``cclk`` arrival of 4.94 ns at ss, route_15, the first layout with them,
+0.95 and 0.48 ns with 6.02 ns, and release 1.0 (route_13) 0.30 and 0.17 ns
+with 4.81, 2.68 and 1.78 ns at ss, tt and ff. The tree is the tree builder's
+own, 11 to 15 cells from the pin to a register, with the leaves aiming at
+200 ps at ss. Each clock gate of registers is copied for parts of its
+registers within 800 um, each copy at the mean place of its part, so no
+gated tree spans more than such a part (run record gating_02).
 
 The port budgets of the interface are met against the mean clock arrival of
 each port group's registers, as the sign-off command measures them, so the

@@ -86,28 +86,29 @@ tap adds about 1,900 cells to the two banks together. Neither value reaches the
 target of about 39,000 placed cells with spares, mainly because the return
 carrier datapath takes about 14,300 cells against the 5,500 estimated.
 
-The routed layout counts 78,473 cells without fill and taps (run route_15,
+The routed layout counts 76,473 cells without fill and taps (run route_16,
 the layout of release 1.1), and that is the block's size. The kinds below are
 counted by ``scripts/count_cells.tcl`` from the names that the flow gives the
-cells it adds. Release 1.0 (route_13) counted 75,505.
+cells it adds; the 99 copies of clock gates count with the synthesized
+logic. Release 1.0 (route_13) counted 75,505.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - kind
-     - cells, route_15
-     - area (um2), route_15
+     - cells, route_16
+     - area (um2), route_16
      - cells, route_13
      - area (um2), route_13
    * - synthesized logic and registers, as scan flops
-     - 42,019
-     - 527,696
+     - 42,618
+     - 531,776
      - 40,066
      - 520,709
    * - setup repair (buffers and gates of timing repair)
-     - 24,163
-     - 146,235
+     - 22,861
+     - 137,190
      - 24,665
      - 149,990
    * - spares and their ties
@@ -116,23 +117,23 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
      - 4,908
      - 47,911
    * - slew, load and wire repair
-     - 2,159
-     - 16,581
+     - 1,932
+     - 14,842
      - 2,280
      - 17,679
    * - clock tree
-     - 1,872
-     - 21,491
+     - 2,071
+     - 21,977
      - 1,561
      - 23,700
    * - hold buffers
-     - 2,696
-     - 12,344
+     - 1,436
+     - 6,047
      - 1,444
      - 5,892
    * - scan enable tree
      - 386
-     - 3,134
+     - 3,273
      - 383
      - 3,363
    * - SRAM pin buffers
@@ -141,8 +142,8 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
      - 104
      - 2,082
    * - antenna repair
-     - 101
-     - 472
+     - 92
+     - 440
      - 52
      - 268
    * - port buffers
@@ -151,8 +152,8 @@ cells it adds. Release 1.0 (route_13) counted 75,505.
      - 42
      - 315
    * - total
-     - 78,473
-     - 778,434
+     - 76,473
+     - 766,027
      - 75,505
      - 771,910
 
@@ -164,8 +165,12 @@ more on logic (run power_01), so it stays. Hold buffers fell from 2,507 to
 Clock tree cells fell from 2,377 to 1,561 with leaf clusters of 100 um, and to
 1,290 when the leaves aimed at a slew of 200 ps at ss in place of 150 ps
 (run power_01). The 23 clock gates of release 1.1 took them to 1,872 and the
-hold buffers from 1,672 to 2,696, since each gate drives a tree of its own
-across its registers' channels (run record gating_01).
+hold buffers from 1,672 to 2,696, since each gate drove a tree of its own
+across its registers' channels (route_15, run record gating_01). Copies of
+the gates for parts of their registers, the root buffers at their pins, the
+unit region lifted after the tree and the scan chains taken leaf by nearest
+leaf brought the hold buffers to 1,436 and the cells to 766,027 um2
+(route_16, run record gating_02).
 
 Notation
 ========
@@ -872,8 +877,12 @@ the next stage while they hold a sample, and by the loop banks in a carrier's
 turn, so the outputs are unchanged. The output stage also loads in the cycle
 after its last sample, which clears the outputs to 0 in idle cycles. The
 stage control, the loop-state registers, the sticky status and the loop-state
-write strobes stay on the free clock. Each gate is placed at the mean position
-of the clock pins that it drives before the tree is built.
+write strobes stay on the free clock. The RTL has one gate for each group.
+Before the tree is built, the layout copies each gate of registers for parts
+of its registers, at most 256 within 800 um of half-perimeter, each copy on
+the same clock, enable and test enable and at the mean place of its part, so
+that no gate drives a tree across half the die (route_16 has 99 copies, run
+record gating_02). Gates of SRAM clocks are not copied.
 
 Because ``scan_en`` opens the SRAM clock gates, shift leaves the SRAM contents
 undefined. The ``crst_n`` that follows test restarts every fill.
@@ -1300,9 +1309,10 @@ from commit 79b39ed, which release 1.0 was built from. From the freeze on, the
 outline is fixed at a die of 2,532.76 x 1,583.04 um, and an RTL change needs
 a reason from a report, a review finding or a failing test. Release 1.0 has
 A0 on run route_13 and A1 as the metal-only change of it that run eco_a1 makes
-from spares. The layout of release 1.1 is run route_15, the gated RTL with the
-clock leaves of run power_01, and its A1 takes 28 gates for the pilot-loss
-hold and 27 gates and one flop for the clip flag. The results of the whole
+from spares. The layout of release 1.1 is run route_16, the gated RTL with the
+clock leaves of run power_01 and the gate copies of run record gating_02, and
+its A1 takes 27 gates for the pilot-loss hold and 25 gates and one flop for
+the clip flag. The results of the whole
 sign-off of both steppings and of the release runs are given in the README
 with the commit of each run. Sign-off judges power against at most 93.9 mW.
 The re-pipelining proof of the inverse transform decides by the stage method.

@@ -1,5 +1,5 @@
-Stepping A1, metal-only change of route_13, route_14 and route_15
-=================================================================
+Stepping A1, metal-only change of route_13, route_14, route_15 and route_16
+===========================================================================
 
 Run eco_a1 makes stepping A1 from the routed A0 database of run route_13 with
 ``make a1-eco`` (``eco/a1_eco.tcl``, 4 threads). It finds the kept nets of the
@@ -211,3 +211,17 @@ its limits. The hold takes 28 spare gates and the clip flag 27 gates and one
 flop, no cell was added, removed, moved or resized, no other net was rerouted,
 and 124 nets were touched. Its sign-off and own checks are in
 runs/signoff_08.rst.
+
+A1 on route_16
+--------------
+
+Route_16 is the layout of the same gated RTL with copies of the clock gates,
+the unit region lifted after the tree and the scan chains taken leaf by
+nearest leaf (run record gating_02), and the A1 patch applies to it with the
+same content. ``make a1-eco`` ended in its fourth pass: pass 1 left out one
+spare whose pins the router could not reach, pass 2 two spares beside router
+shorts of the clip flag's relays, and pass 3 ended with four pins over the
+slew limit and shorter hops for the next pass. In pass 4 the hold takes 27
+spare gates and the clip flag 25 gates and one flop, no cell was added,
+removed, moved or resized, no other net was rerouted, and 119 nets were
+touched. Its sign-off and own checks are in runs/signoff_10.rst.
