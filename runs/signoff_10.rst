@@ -89,3 +89,13 @@ eco/eco_layout.mk), after showing that the copy is a size of the gate's cell
 and that its clock, enable and test enable trace back through buffers and
 inverters to the gate's own nets with the same parity. On a copy whose enable
 was moved to another gate's, the script stops with a miss.
+
+With the copies joined, the proof of the A1 layout netlist against the
+patched RTL, run by hand over this build with the commands of the new rule
+(commit cb7315d), was EQUIVALENT in 49 s, all 787 compare points compared::
+
+    merge_gate_copies: 99 copies joined into their gates
+    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+Sign-off's own equivalence check, which judges the layout netlists with the
+copies in them against the synthesized netlist, passed on both steppings.
