@@ -70,3 +70,4 @@ signoff_09,signoff,0.691,,0.106,,0,803529
 route_16,route,0.456,0.000,0.110,1599,0,791122
 signoff_10,signoff,0.580,,0.108,,0,791122
 eco_a1_route_16,eco,0.580,,0.107,,0,791122
+signoff_11,signoff,0.580,,0.108,,0,791122
