@@ -97,7 +97,7 @@ $(A1_EQUIV)/layout.v: $(A1_LAYOUT)/final.def $(A1_LAYOUT)/reports/spare_map.csv 
 	  "[[ord::get_db_block] findInst $$flop] rename {$$register}" 'source scripts/merge_gate_copies.tcl' \
 	  'write_verilog $(@D)/layout_full.v' > $(@D)/netlist.tcl
 	$(a1_run) $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
-	grep -v -E '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_[0-9]+ [^ ]+ \(\);$$' $(@D)/layout_full.v > $@
+	$(drop_empty_cells) $(@D)/layout_full.v > $@
 
 a1-equiv: a1-synth $(A1_EQUIV)/layout.v
 	taskset -c $(A1_CPUS) $(EQUIV) $(A1_EQUIV)/run $(A1_EQUIV)/layout.v $(BUILD)/a1/synth/stages $(TOP) $(A1_SOURCES) \

@@ -7,8 +7,10 @@ CHECK_NETLIST := $(CHECKS)/netlist.v
 CHECK_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SRAM_MODEL)
 
 .PHONY: own-checks check-scan check-xprop check-port-clocks check-figures check-final-floorplan check-final-spares
+.PHONY: check-equiv-layout
 
-own-checks: check-scan check-xprop check-port-clocks check-figures check-final-floorplan check-final-spares
+own-checks: check-scan check-xprop check-port-clocks check-figures check-final-floorplan check-final-spares \
+  check-equiv-layout
 
 # layout copies
 # The flow may rewrite its results while a check runs, so the DEF and the chain report are copied together, and
@@ -26,11 +28,13 @@ $(CHECK_CHAINS): $(CHECK_LAYOUT) ;
 # netlist without fill, tap and decap cells
 # These cells have no timing view, so write_verilog can't leave them out, and their one-line instances are
 # dropped from its output instead.
+drop_empty_cells = grep -v -E '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_[0-9]+ [^ ]+ \(\);$$'
+
 $(CHECK_NETLIST): $(CHECK_LAYOUT) $(SRAM_LEF)
 	printf '%s\n' 'source flow/settings.tcl' 'read_design_views' 'read_def $<' 'write_verilog $(CHECKS)/layout.v' \
 	  > $(CHECKS)/netlist.tcl
 	$(PNR) $(CHECKS)/netlist.tcl > $(CHECKS)/netlist.log 2>&1 || { tail -20 $(CHECKS)/netlist.log; exit 1; }
-	grep -v -E '^ *sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_[0-9]+ [^ ]+ \(\);$$' $(CHECKS)/layout.v > $@
+	$(drop_empty_cells) $(CHECKS)/layout.v > $@
 	@grep -q '^module $(TOP) ' $@ || { echo "check: $@ holds no module $(TOP)"; rm -f $@; exit 1; }
 
 # scan shift through every chain, on each clock alone and on both
@@ -58,6 +62,24 @@ check-final-floorplan: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
 
 check-final-spares: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF)
 	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPARE_MAP=$(CHECKS)/spare_map.csv $(flow_run) scripts/check_spares.tcl
+
+# equivalence of the routed layout with the rtl
+# The copies of clock gates that the clock tree stage makes are joined back into their gates in this netlist, as
+# for A1. With the copies in it, the proof of the A0 layout left 217 points undecided (run signoff_10).
+CHECK_EQUIV := $(CHECKS)/equiv-layout
+
+$(CHECK_EQUIV)/layout.v: $(CHECK_LAYOUT) $(SRAM_LEF) $(CELL_LEF) scripts/merge_gate_copies.tcl
+	@mkdir -p $(@D)
+	printf '%s\n' 'source flow/settings.tcl' 'read_design_views' 'read_def $<' 'source scripts/merge_gate_copies.tcl' \
+	  'write_verilog $(@D)/layout_full.v' > $(@D)/netlist.tcl
+	$(flow_run) $(@D)/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	@grep '^merge_gate_copies: ' $(@D)/netlist.log
+	$(drop_empty_cells) $(@D)/layout_full.v > $@
+
+check-equiv-layout: $(SYNTH_DIR)/$(TOP).v $(CHECK_EQUIV)/layout.v
+	taskset -c $(FLOW_CPUS) $(EQUIV) $(CHECK_EQUIV)/run $(CHECK_EQUIV)/layout.v $(SYNTH_DIR)/stages $(TOP) $(SOURCES) \
+	  > $(CHECK_EQUIV)/equiv.log 2>&1 || { tail -20 $(CHECK_EQUIV)/equiv.log; exit 1; }
+	@tail -1 $(CHECK_EQUIV)/equiv.log | cut -c1-200
 
 # bench figures against the specification's throughput and latency constants
 CHECK_FIGURES_LOG ?= $(BENCH)/test=workload.log
