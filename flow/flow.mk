@@ -25,7 +25,8 @@ flow_stamp = $(BUILD)/stamps/$(notdir $(FLOW_RESULTS))-$(1)
 $(foreach stage,floorplan scan_replace pdn spares scan_stitch place_detail,\
   $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings),)))
 $(foreach stage,place_global cts route,\
-  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings) $(flow_constraints),)))
+  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings) $(flow_constraints) \
+    $(if $(filter cts route,$(stage)),flow/clock_trunk.tcl),)))
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(call flow_stamp,floorplan) $(FLOW_NETLIST) $(flow_views)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
@@ -115,5 +116,19 @@ $(ROUTED_PICTURE): $(FLOW_RESULTS)/final.def scripts/layout_picture.tcl $(SRAM_L
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SRAM_LEF=$(SRAM_LEF) \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(FLOW_RESULTS)/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_RESULTS)/picture.log; exit 1; }
+
+# The picture of the clock tree needs the viewer's session, whose exit status is always 0, so the script
+# raises an error on a fault and the picture must exist afterwards.
+CLOCK_PICTURE := $(FLOW_RESULTS)/clock_tree.png
+.PHONY: clock-picture
+
+$(CLOCK_PICTURE): $(FLOW_RESULTS)/final.def scripts/clock_tree_picture.tcl $(SRAM_LEF)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ SRAM_LEF=$(SRAM_LEF) \
+	  openroad -gui -no_splash -exit scripts/clock_tree_picture.tcl > $(FLOW_RESULTS)/clock_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_RESULTS)/clock_picture.log; exit 1; }
+	@test -s $@ || { tail -5 $(FLOW_RESULTS)/clock_picture.log; echo "clock picture: $@ was not written"; exit 1; }
+
+clock-picture: $(CLOCK_PICTURE)
 
 gds: $(FINAL_GDS) $(ROUTED_PICTURE)

@@ -26,7 +26,7 @@ proc output_iterm {inst} {
 }
 
 proc is_clock_cell {inst} {
-  return [regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|sdlclkp|dlclkp|mux2)_} [[$inst getMaster] getName]]
+  return [regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|inv|sdlclkp|dlclkp|mux2)_} [[$inst getMaster] getName]]
 }
 
 proc place_of {iterm} {
@@ -202,7 +202,7 @@ dict for {clock by_level} $tree_levels {
   }
 }
 
-# gated and free branches: levels and the clock's arrival at the register pins, by corner
+# gated and free branches and all registers: levels and the arrival at the register pins, by corner
 foreach clock {cclk rclk} {
   set ::sinks {}
   walk [[$block findBTerm $clock] getNet] {}
@@ -224,6 +224,11 @@ foreach clock {cclk rclk} {
       error "clock tree report: no timing pin for [[$iterm getInst] getName]"
     }
     dict lappend branches $branch [list $pin [llength $path]]
+    dict lappend every all [list $pin [llength $path]]
+  }
+  if {[info exists every]} {
+    set branches [dict merge $branches $every]
+    unset every
   }
   puts "clock $clock by branch"
   puts [format "  %-6s %6s %-7s %s" branch sinks levels "arrival at register pins, min mean max and skew (ns)"]
