@@ -12,6 +12,10 @@ proc layout_trial_end {keep} {
   end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
 
+proc layout_balance_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
+
 # rounds that lose are taken back by the command itself
 proc layout_repair_routed {setup_margin hold_margin rules route_args} {
   repair_routed_timing \
