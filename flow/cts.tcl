@@ -121,106 +121,38 @@ foreach inst [$block getInsts] {
 }
 puts [format "farthest clock pin from its gate: %.1f um" [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
-# clock trunk
-# The tree builder's own tree of cclk splits in two at nearly every level, and
-# its branches part late, so that registers of one lane sat on branches 0.5 ns
-# apart, and the repeaters that long clock wires got after it were never
-# balanced (run record clock_01). The trunk is built here from the pin to
-# sixteen region drivers, and the tree builder makes only the gated trees and
-# the trees of the free registers below each region driver.
-source [file join [file dirname [info script]] clock_trunk.tcl]
-set trunk_cells {}
-set region_nets {}
-set clock_net [[$block findBTerm $trunk_clock] getNet]
-set loads {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lassign [$iterm getAvgXY] ok x y
-    lappend loads [list $iterm $x $y [load_weight $iterm]]
-  }
-}
-set top_cells [lindex [build_trunk $loads $trunk_levels {}] 0]
-set box [[lindex [[$block findBTerm $trunk_clock] getBPins] 0] getBBox]
-set root [trunk_cell ${trunk_clock}_trunk_root [expr {([$box xMin] + [$box xMax]) / 2}] \
-  [expr {([$box yMin] + [$box yMax]) / 2}]]
-foreach cell $top_cells {
-  [$cell findITerm A] connect [[$root findITerm X] getNet]
-}
-[$root findITerm A] connect $clock_net
-detailed_placement
-puts "clock trunk: [llength $trunk_cells] cells, [llength $region_nets] regions"
-foreach net $region_nets {
-  lassign [[$block findInst [string range [$net getName] 7 end]] getLocation] x y
-  puts [format "  %s at (%.0f, %.0f): %d loads" [$net getName] [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
-}
-
-# Without the wider and spaced rule the root net of the trunk, 3 mm of wire to
-# the four quadrant cells, reached 0.99 ns of slew at ss on the routes.
-create_ndr -name clock_trunk -spacing $trunk_rule_spacing -width $trunk_rule_width
-foreach inst $trunk_cells {
-  set net [[$inst findITerm X] getNet]
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  set_dont_touch [get_cells [$inst getName]]
-  if {$net ni $region_nets} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
-
-# gated trees first
+# clock trees
+# The trees get no non-default rule: with one, in other blocks of this kit,
+# repair after the tree stopped on a database error and global routing on a
+# heap error on a clock net.
 estimate_parasitics -placement
-set gated_nets {}
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_sink_cluster_size \
+  -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+  {*}[layout_clock_tree_limits $cts_max_skew $cts_max_slew $cts_max_sink_slew] \
+  -apply_ndr none
+# The gated trees of the carrier datapaths and the register file span the
+# channels around several macros, and their longest nets reached 1,400 um
+# with a slew of 0.63 ns at ss. Wires over 700 um get repeaters, sized as the
+# tree's own cells because a clkbuf_2 among them left 0.501 ns at ss; a bound
+# of 500 um added so many that setup missed by 0.34 ns after global routing.
+repair_clock_nets -max_wire_length 700
+set repeater_master [[ord::get_db] findMaster $cts_root_buffer]
+set sized_repeaters 0
 foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  set master [[$inst getMaster] getName]
+  if {![string match wire* [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $master ne [$repeater_master getName]} {
+    $inst swapMaster $repeater_master
+    incr sized_repeaters
   }
 }
-clock_tree_synthesis \
-  -buf_list $cts_buffers \
-  -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_sink_cluster_size \
-  -sink_clustering_max_diameter $cts_sink_cluster_diameter \
-  {*}[layout_clock_tree_limits $cts_max_skew $cts_max_slew $cts_max_sink_slew] \
-  -apply_ndr none \
-  -clk_nets $gated_nets
-
-# free registers below the region drivers
-# The gates take the clock straight from their region's driver. While the tree
-# builder makes the trees of the free registers, the gates are held off the
-# region nets, since it would otherwise take them down to the depth of its
-# leaves to balance them against its own tree.
-set held {}
-foreach net $region_nets {
-  set gates {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      lappend gates $iterm
-    }
-  }
-  foreach iterm $gates {
-    $iterm disconnect
-  }
-  lappend held $net $gates
-}
-clock_tree_synthesis \
-  -buf_list $cts_buffers \
-  -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_sink_cluster_size \
-  -sink_clustering_max_diameter $cts_sink_cluster_diameter \
-  {*}[layout_clock_tree_limits $cts_max_skew $cts_max_slew $cts_max_sink_slew] \
-  -apply_ndr none \
-  -clk_nets [concat [lmap net $region_nets {$net getName}] [list [[[$block findBTerm rclk] getNet] getName]]]
-foreach {net gates} $held {
-  foreach iterm $gates {
-    $iterm connect $net
-  }
-}
-
-# branches evened out
-set ::clock_tree_built 1
-read_timing_setup
-estimate_parasitics -placement
-balance_clock_branches $trim_passes 0
+puts "clock repeaters sized to $cts_root_buffer: $sized_repeaters"
 report_cts -out_file $report_dir/cts.rpt
 
 # every clock has a tree
@@ -230,32 +162,12 @@ foreach clock {cclk rclk} {
   }
 }
 
-# unit regions
-# The regions hold a unit's cells together in global placement and the tree
-# is built around them. Kept after that, they keep out every cell that joins
-# no group: repair buffers of the inverse transform's nets were legalized in a
-# band along the region's edge, up to 200 um from their pins, while the region
-# itself was 30% full. With the tree built, the regions are taken away.
-set regions 0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  if {$region ne "NULL"} {
-    odb::dbRegion_destroy $region
-    incr regions
-  }
-}
-puts "unit regions removed after the tree: $regions"
-
 # root buffers at their clock pins
-# The tree builder had placed the root buffer of cclk 360 um from its pin, and
-# the port's driver then reached the root with 0.56 ns of slew at ss. Each
-# root buffer moves to its pin and is legalized to the nearest free site. This
-# follows the removal of the unit regions, since the pin of cclk lies beside
-# the inverse transform's region, which had held the root 180 um away.
+# The tree builder placed the root buffer of cclk 360 um from its pin, and the
+# port's driver then reached the root with 0.56 ns of slew at ss. Each root
+# buffer moves to its pin and is legalized to the nearest free site; that of
+# cclk lands at the edge of the inverse transform's region, 190 um from the
+# pin, since the region is still held at this point.
 set roots {}
 foreach clock {cclk rclk} {
   set bterm [$block findBTerm $clock]
@@ -285,6 +197,26 @@ foreach inst $roots {
 
 # legal places for the tree
 detailed_placement
+
+# unit regions
+# The regions hold a unit's cells together in global placement and the tree
+# is built around them. Kept after that, they keep out every cell that joins
+# no group: repair buffers of the inverse transform's nets were legalized in a
+# band along the region's edge, up to 200 um from their pins, while the region
+# itself was 30% full. With the tree built, the regions are taken away.
+set regions 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+    incr regions
+  }
+}
+puts "unit regions removed after the tree: $regions"
 
 # constraints behind the tree: propagated clocks, ports at the mean arrival
 set ::clock_tree_built 1
@@ -579,13 +511,6 @@ while {$removed > 0} {
       odb::dbNet_destroy $out
       incr removed
     }
-  }
-}
-
-# The gates are part of their branches' delay, so repair leaves their size.
-foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
   }
 }
 

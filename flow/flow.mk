@@ -25,8 +25,7 @@ flow_stamp = $(BUILD)/stamps/$(notdir $(FLOW_RESULTS))-$(1)
 $(foreach stage,floorplan scan_replace pdn spares scan_stitch place_detail,\
   $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings),)))
 $(foreach stage,place_global cts route,\
-  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings) $(flow_constraints) \
-    $(if $(filter cts route,$(stage)),flow/clock_trunk.tcl),)))
+  $(eval $(call stamp,$(notdir $(FLOW_RESULTS))-$(stage),flow/$(stage).tcl $(flow_settings) $(flow_constraints),)))
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(call flow_stamp,floorplan) $(FLOW_NETLIST) $(flow_views)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)

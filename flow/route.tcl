@@ -44,10 +44,6 @@ estimate_parasitics -global_routing
 report_corners global_route
 report_clock_latency -digits 3
 
-# clock branches on the global routes
-source [file join [file dirname [info script]] clock_trunk.tcl]
-balance_clock_branches $trim_passes 1
-
 # repair on global routes
 # Each round is kept only if it brings setup and hold nearer their margins.
 # An incremental route can send repaired nets round a crowded channel crossing
@@ -78,7 +74,10 @@ proc repair_round {name steps} {
     $name [expr {$gained ? "kept" : "undone"}] $misses $setup $misses_before $setup_before]
 }
 
-repair_round design_and_paths {
+# Global routes put some clock leaves behind the tree's estimate, so the tree
+# is evened out on them before the data paths are repaired.
+repair_round tree_and_paths {
+  layout_balance_clock_tree $cts_max_skew
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

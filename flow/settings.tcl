@@ -318,22 +318,6 @@ set cts_sink_cluster_diameter 100
 # leaves about 20 ps under the limit at tt (run power_01).
 set cts_max_slew 0.200
 set cts_max_sink_slew 0.230
-# trunk of cclk: sixteen regions, each reached through the root at the pin, a
-# quadrant cell and its region driver, on wires of twice the width and spacing
-set trunk_clock cclk
-set trunk_levels 4
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_rule_width {met3:met4 *2}
-set trunk_rule_spacing {met3:met4 *2}
-# Trim cells by their delay at ss into a single pin (from the kit's tables at
-# 0.15 ns input slew and 5 fF). A branch is left alone within the tolerance.
-set trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2
-  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-set trim_delays {0.22 0.26 0.39 0.52 0.85}
-set trim_tolerance 0.06
-set trim_cell_cost 0.03
-set trim_passes 8
-set trim_sample 24
 set hold_margin 0.1
 set setup_margin 0.0
 # registers on port paths, against the mean clock arrival: the larger of a

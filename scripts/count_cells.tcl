@@ -49,8 +49,6 @@ foreach inst [$block getInsts] {
     set kind sram
   } elseif {[string match scan_en_tree* $name]} {
     set kind scan
-  } elseif {[regexp "^${trunk_clock}_(trunk|region|trim)_" $name]} {
-    set kind clock
   } else {
     set kind logic
   }
