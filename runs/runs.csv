@@ -71,3 +71,5 @@ route_16,route,0.456,0.000,0.110,1599,0,791122
 signoff_10,signoff,0.580,,0.108,,0,791122
 eco_a1_route_16,eco,0.580,,0.107,,0,791122
 signoff_11,signoff,0.580,,0.108,,0,791122
+clock_01_t13,route,0.393,0.000,0.112,,0,784786
+clock_01_t17,route,0.044,0.000,0.105,,0,784023

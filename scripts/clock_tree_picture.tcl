@@ -128,7 +128,7 @@ dict for {name info} $cells {
   if {[is_gate $inst]} {
     gui::add_label $x $y G center yellow 12
     dict incr counts gate
-  } elseif {[string match *_region_* [$inst getName]]} {
+  } elseif {[string match ${clock_port}_region_* [$inst getName]]} {
     gui::add_label $x $y R center orange 14
     dict incr counts region
   } elseif {$level <= $trunk_depth} {
