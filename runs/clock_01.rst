@@ -193,6 +193,15 @@ mean 4.966).
    * - T16
      - T13 with three times the width on the trunk rule
      - setup -0.287 ns on the global routes, under the flow's limit of -0.2 ns; not kept
+   * - T17 to T22
+     - T13 with ``clkbuf_4`` leaves (T17), smaller root buffers of the builder (T18), the rule off the region nets (T19), a middle cell at the centre of the quadrant cells (T20), trunk nets held to met3 and met4 (T21, T22)
+     - by the flow's extraction the root net kept 1.0 to 1.05 ns of slew at ss in every one, and the middle cell's net 0.82 ns; T17 was taken to sign-off (below)
+   * - T23
+     - T13 with a feed cell midway from the root to each quadrant cell
+     - root and quadrant nets within the limit; 4.402 to 4.728 ns, mean 4.589 ns, skew 0.326 ns; region nets of the gates reached 0.55 ns of slew; 1,972 hold buffers
+   * - T24
+     - T23 with the builder's root buffers at ``clkbuf_8``
+     - 4.490 to 4.976 ns, mean 4.715 ns; 2,135 hold buffers and 156,093 um2 of setup repair; not kept
 
 Repair aimed at sign-off
 ------------------------
@@ -300,8 +309,10 @@ the four quadrant cells, which no ``clkbuf_16`` drives within the 0.5 ns
 slew limit; the wider rule lowered resistance but not the load, and a middle
 cell at the centre of the four (T20) reached 0.82 ns as well. A trunk that
 meets the limit needs a repeater in every branch of its first levels, which
-puts the region drivers about 0.3 ns later and the mean arrival near 4.7 ns
-at ss on the figures above, so the target of 4.0 ns mean arrival was not in
+puts the region drivers later: with a feed cell midway to each quadrant
+cell (T23) the root net met the limit and the mean arrival rose to 4.59 ns
+on the flow's extraction, while the nets from the region drivers to their
+gates reached 0.55 ns in turn. The target of 4.0 ns mean arrival was not in
 reach by this structure. Skew came to 0.28 ns on the flow's extraction and
 0.48 ns by sign-off, above the target of 0.30 ns, and the power goal was
 missed by 0.8 mW at best.
@@ -312,10 +323,11 @@ Result
 The trunk is not kept. The flow returns to the tree of route_16 (release
 1.1), which is signed off, and the trunk's code stays in the history
 (commit 8b99270) for a next attempt, whose first steps follow from this
-record: a repeater in each first-level branch of the trunk, the builder's
-root buffers on the gated and region trees sized down, the trim delay cut by
-placing short gated trees and SRAM gates lower in their regions, and the
-slew and load repair of data nets compared net by net with route_16.
+record: the feed cells of T23 and a split of the region nets that reach far
+gates, the trim delay cut by taking short gated trees and SRAM gates from a
+level of their region's own tree, which shares more of the clock path with
+the registers than a chain of delay cells, and the slew and load repair of
+data nets compared net by net with route_16.
 The attempts at the clock tree of the gated layout are now the builder's tree
 with a built trunk in run power_01, the gate placement and copies of
 gating_01 and gating_02, and this trunk; route_16's tree stays the best that
