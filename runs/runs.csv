@@ -73,4 +73,4 @@ eco_a1_route_16,eco,0.580,,0.107,,0,791122
 signoff_11,signoff,0.580,,0.108,,0,791122
 clock_01_t13,route,0.393,0.000,0.112,,0,784786
 clock_01_t17,route,0.044,0.000,0.105,,0,784023
-clock_01_t23,route,0.419,0.000,0.110,,0,
+clock_01_t23,route,0.419,0.000,0.110,,0,786250
