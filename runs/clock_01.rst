@@ -202,6 +202,9 @@ mean 4.966).
    * - T24
      - T23 with the builder's root buffers at ``clkbuf_8``
      - 4.490 to 4.976 ns, mean 4.715 ns; 2,135 hold buffers and 156,093 um2 of setup repair; not kept
+   * - T25
+     - T23 with each gated branch that lacked 0.3 ns or more taken from the net of its region's tree nearest in time within 250 um
+     - 88 of 162 branches moved, trim cells down from 277 to 110; the moved branches left the trimmed set unbalanced, 3.636 to 5.183 ns, skew 1.547 ns; 2,239 hold buffers; not kept
 
 Repair aimed at sign-off
 ------------------------
@@ -326,7 +329,8 @@ The trunk is not kept. The flow returns to the tree of route_16 (release
 record: the feed cells of T23 and a split of the region nets that reach far
 gates, the trim delay cut by taking short gated trees and SRAM gates from a
 level of their region's own tree, which shares more of the clock path with
-the registers than a chain of delay cells, and the slew and load repair of
+the registers than a chain of delay cells (T25 cut the trim cells by 60%,
+but must then keep balancing the moved branches), and the slew and load repair of
 data nets compared net by net with route_16.
 The attempts at the clock tree of the gated layout are now the builder's tree
 with a built trunk in run power_01, the gate placement and copies of
