@@ -205,6 +205,9 @@ mean 4.966).
    * - T25
      - T23 with each gated branch that lacked 0.3 ns or more taken from the net of its region's tree nearest in time within 250 um
      - 88 of 162 branches moved, trim cells down from 277 to 110; the moved branches left the trimmed set unbalanced, 3.636 to 5.183 ns, skew 1.547 ns; 2,239 hold buffers; not kept
+   * - T26
+     - T25 with the moved branches kept in the trimmed set
+     - 119 trim cells; branches at 4.454 to 5.650 ns after trimming, since gates taken from leaf nets slowed those leaves past the target; stopped before routing
 
 Repair aimed at sign-off
 ------------------------
