@@ -75,3 +75,4 @@ clock_01_t13,route,0.393,0.000,0.112,,0,784786
 clock_01_t17,route,0.044,0.000,0.105,,0,784023
 clock_01_t23,route,0.419,0.000,0.110,,0,786250
 clock_01_t25,route,0.159,0.000,0.112,,0,795388
+signoff_12,signoff,0.580,,0.108,,0,791122
