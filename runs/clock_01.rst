@@ -296,6 +296,13 @@ builder's leaf buffer, since its trees below the region drivers had taken
      - 96.79 mW
      - 94.74 mW
 
+Trial T23, with the feed cells, was taken to sign-off's electrical, clocks
+and power checks as well (``--only``, alone): ``clock_latency_ns`` 4.456,
+``clock_skew_ns`` 0.343, port register skew 0.090 ns and clock pin slew
+138.4 ps at tt, all clock checks passing, but 23 pins over the 0.5 ns slew
+limit at ss (0.524 ns at worst, on gate outputs and the roots of their trees
+where the region nets reach far gates) and 97.22 mW of power.
+
 By sign-off's power table, against route_16: the trunk cells draw 1.37 mW
 and the 283 to 300 trim cells 1.53 to 1.57 mW; the 163 root buffers that the
 builder puts on the gated and region trees draw 2.5 to 2.8 mW (1.5 mW for 131
