@@ -538,7 +538,10 @@ Registers
      - outcome
    * - write one to a ``STICKY`` bit in the cycle of a new event for it
      - The bit stays set. Bits written 0 are unchanged. A write to bit 31 is
-       ignored in A0.
+       ignored in A0. The event's cycle is the cycle of the misplaced valid on
+       the pins for ``tx_frame_error``, cycle ``14 + c`` of the block for
+       ``rx_saturated`` and cycle ``15 + c`` for ``alarm_raised``
+       (specification, section *Latency*).
    * - write one to ``STICKY`` bit 31 in the cycle in which ``dac_sat0`` or
        ``dac_sat1`` is 1, one cycle before the clipped sample is on the DAC
        pins (A1)
@@ -604,7 +607,8 @@ Carriers and bins
    * - ``car_tx<c>_valid`` = 1 outside ``fc`` = 7
      - The sample is dropped and ``tx_frame_error[c]`` is set. The sample of
        the ``car_frame`` cycle is taken as usual.
-   * - ``car_tx<c>_valid`` = 1 while ``crst_n`` is low
+   * - ``car_tx<c>_valid`` = 1 while ``crst_n`` is low, or after its release
+       before the first ``fc`` = 0
      - Ignored, and no sticky bit is set.
    * - two return carriers on one bin
      - Both receive the same ``z`` and each runs its own loops and delay line.

@@ -313,8 +313,9 @@ Return carrier datapath
 -----------------------
 
 The carriers share one datapath, one carrier a cycle, in the order 0 to 3. A
-carrier's turn is the seven cycles in which its block passes the datapath, and
-its state is updated at the end of the turn. Every carrier keeps its state in
+carrier's turn is cycles ``8 + c`` to ``14 + c`` of its block, counted as in
+section *Latency*. Its state, ``g`` and ``k`` change at the clock edge that ends
+the turn, and ``alarm_raised`` one edge later. Every carrier keeps its state in
 its own register bank behind its own clock gate, except ``g``, ``k`` and the two
 pending flags. These are registers outside the gated bank, so that a host write
 can land in any cycle.
@@ -450,7 +451,9 @@ carriers.
    set, ``g = g_new``, and if ``pending_k`` is set, ``k = k_new``, unless
    ``freeze_gs_net[c]`` is set. The new values are used from the block after
    that (normally ``m + 2``). Both flags are cleared whether or not the update
-   was applied.
+   was applied. When that block is itself a dump block, its dump stores the
+   ``g`` and ``k`` held before this application as ``g_d`` and ``k_d``, and its
+   own update is applied at the next enabled block.
 
 The alarm measures the pilots at ``e``, ahead of the gain, so it never depends
 on ``g``. The gain loop scales the measured power by ``g^2`` and drives ``M``
@@ -462,13 +465,27 @@ error. The reference model asserts the
 signs of both loops: a positive ``err`` never lowers ``g`` and ``Pl > Pu``
 never lowers ``k``, except where the clamp acts.
 
+Both banks are critically sampled, so a signal 3/4 bin from a bin centre also
+appears 1/4 bin from the centre of the neighbouring bin, at the prototype's gain
+at 3/4 bin (-16.1 dB at TAPS = 3, -21.7 dB at 4 and -29.3 dB at 5). The pilots
+of a carrier on a neighbouring bin therefore reach the detectors, and when the
+pilots of the two carriers are coherent the gain and slope loops settle off
+their targets. With the DAC stream looped back to the ADC at unit scale and
+transmit and return carriers on bins 3 and 4 with equal pilots, ``k`` settles
+at about +3,060 and -2,970 at TAPS = 3. With the carriers two bins apart the
+images lie in the prototype's stop band, and in the same test ``k`` stays
+within 250 of 0.
+
 A host write of ``GAIN`` or ``SLOPE`` lands in its register in any cycle, also
 while the carrier is disabled, and the value is stored as written, without the
 clamp of the loop. A block uses the new value when its turn reads the register
 after the write. A ``GAIN`` write drops only the pending ``g`` update and a
 ``SLOPE`` write only the pending ``k`` update, and the other loop's update is
-applied as usual. A write that lands before the last cycle of a dump block's
-turn becomes the ``g_d`` or ``k_d`` of that dump.
+applied as usual. A ``GAIN`` or ``SLOPE`` write is held in its register from
+the second cycle after the edge that performs the access (*IF Cable Multiplexer
+Interface*, section *Cycle sequence*), one cycle later than the other
+registers. One held in the
+last cycle of a dump block's turn becomes the ``g_d`` or ``k_d`` of that dump.
 
 A block with bin 0 leaves the carrier's bank unchanged (its clock gate is off).
 It has no dump and no application, and its output is invalid. The window and
@@ -575,7 +592,10 @@ Synthesis bank
 ``v`` of blocks before block 0 is 0. The pair ``(y[16q + 2j], y[16q + 2j + 1])``
 is driven on (``dac_data0``, ``dac_data1``). The nets ``dac_sat0`` and
 ``dac_sat1`` are 1 when the sample of that lane was clipped. They are
-registered with ``y``, named and kept. A carrier at full scale (``|Z|`` of
+registered with ``y``, named and kept. A component 1/4 bin from a carrier's bin
+centre also leaves the bank 3/4 bin from that centre on the other side, which is
+1/4 bin from the neighbouring bin's centre, at the prototype's gain given in
+section *Return carrier datapath*. A carrier at full scale (``|Z|`` of
 about 8191) gives a DAC tone of about 512, so four carriers fit the 12-bit
 range.
 
