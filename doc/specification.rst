@@ -465,16 +465,16 @@ error. The reference model asserts the
 signs of both loops: a positive ``err`` never lowers ``g`` and ``Pl > Pu``
 never lowers ``k``, except where the clamp acts.
 
-Both banks are critically sampled, so a signal 3/4 bin from a bin centre also
-appears 1/4 bin from the centre of the neighbouring bin, at the prototype's gain
-at 3/4 bin (-16.1 dB at TAPS = 3, -21.7 dB at 4 and -29.3 dB at 5). The pilots
-of a carrier on a neighbouring bin therefore reach the detectors, and when the
-pilots of the two carriers are coherent the gain and slope loops settle off
-their targets. With the DAC stream looped back to the ADC at unit scale and
-transmit and return carriers on bins 3 and 4 with equal pilots, ``k`` settles
-at about +3,060 and -2,970 at TAPS = 3. With the carriers two bins apart the
-images lie in the prototype's stop band, and in the same test ``k`` stays
-within 250 of 0.
+Both banks are critically sampled, so a signal 3/4 bin above a bin centre also
+appears in that bin 1/4 bin below its centre, and one 3/4 bin below it 1/4 bin
+above, at the prototype's gain at 3/4 bin (-16.1 dB at TAPS = 3, -21.7 dB at 4
+and -29.3 dB at 5). The pilots of a carrier on a neighbouring bin therefore
+reach the detectors, and when the pilots of the two carriers are coherent the
+gain and slope loops settle off their targets. With the DAC stream looped back
+to the ADC at unit scale and transmit and return carriers on bins 3 and 4 with
+equal pilots, ``k`` settles at about +3,060 and -2,970 at TAPS = 3. With the
+carriers two bins apart the images lie in the prototype's stop band, and in the
+same test ``k`` stays within 400 of 0.
 
 A host write of ``GAIN`` or ``SLOPE`` lands in its register in any cycle, also
 while the carrier is disabled, and the value is stored as written, without the
